@@ -1,0 +1,114 @@
+Design review
+=============
+
+The plan was reviewed from the requirements and the plan alone, looking for faults in normal operation, at
+limits, on errors and mode changes, and against the budgets. Each finding below was shown with a concrete case.
+The first ten came from the review of the plan before design work, S1 to S4 from a second reading of the plan
+and the requirements. The last column names the bench run or flow run that shows the fix. Bench runs are named
+by their plusargs (``test=NAME``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - R1
+     - One steep flag per view with slope magnitude at most 1 cannot program a fan that crosses 45 degrees. A
+       source at (-16, -16) needs slope 5 toward (0, 64) and dx/dy 5 toward (64, 0). Rays on an L-shaped arm's
+       leg parallel to the stepping axis are not linear in the channel number.
+     - serious
+     - Geometry per view is a source point and a two-leg arm. Dispatch decides steepness per ray and computes
+       slope and start with one division and one multiply.
+     - ``test=geometry``; reference model tests
+   * - R2
+     - Along a ray of slope -1, x + y is constant and the ray uses two banks. Eight channels half a voxel apart
+       load five banks, which caps grants at 0.625 per lane and costs about 350 cycles a line.
+     - serious
+     - Dispatch keeps 16 filtered samples and hands them out in a spreading order. The cycle model chooses the
+       order, the queue depth and the lane count.
+     - Cycle model sweep of view angles; ``test=workload`` includes a view near slope -1
+   * - R3
+     - The grant counter left out cycles in which retirement held the scheduler, so a line of 10,240 + 512
+       cycles read 0.80 instead of 0.762.
+     - serious
+     - ``LANE_REQUEST_CYCLES`` counts every lane-cycle with a request, held cycles included. Retirement uses idle
+       slots and holds a bank only when it lags.
+     - ``test=workload`` prints the grant figure; ``test=counters`` checks counters against a hand count
+   * - R4
+     - After ``rst_n`` alone the slave still held its request toggle and the core, with its acknowledge reset,
+       performed the last write again. ``lite_rst_n`` alone was the mirror case.
+     - serious
+     - Both ends of every handshake are cleared by either reset, and the slave holds its ready outputs low while
+       either side is in reset.
+     - ``test=reset_core``, ``test=reset_lite``
+   * - R5
+     - Routing by beat count never realigned. After ``rst_n`` in beat 70 of a line, every later view was 26
+       beats of one view and 6 of the next.
+     - serious
+     - After a reset, a start or a framing error, ingress discards beats through the next ``tlast`` with tag 3.
+     - ``test=framing``, ``test=reset_core``
+   * - R6
+     - Nothing stopped writes into a half that was still retiring. With ``m_axis_tready`` low for a line, tag 2
+       of the next line added into unread words, and both slices came out wrong without a flag.
+     - serious
+     - Each half has a state. Dispatch holds the first ray aimed at a half until it is retired and cleared, so a
+       stall backs up to ``s_axis_tready``.
+     - ``test=stalls``; Murphi band model
+   * - R7
+     - A stop left stale sums in the band, and a stop during retirement left a slice without ``tlast``.
+     - moderate
+     - A stop takes effect at a line boundary after the pipeline and retirement drain, configuration writes
+       need IDLE, and every start clears both halves.
+     - ``test=control``
+   * - R8
+     - The even-length filter's output y[c] is centred on c - 1/2, so each view was shifted by half a channel.
+     - moderate
+     - Sample c is projected to detector position c - 1/2 in the model and in dispatch.
+     - ``test=geometry`` (single lit channel); reference model tests
+   * - R9
+     - Lane counts of 9 and 10 were ruled out on a wrong bound. Eight banks cap grants at 8 / LANES, 0.89 at 9.
+     - moderate
+     - LANES stays open within 6 to 10 and the model decides with the requirement's count.
+     - Cycle model record and first synthesis cell count in ``runs/``
+   * - R10
+     - The outline assumed 0.85 mm2 of cells, but every register is a 63.5 um2 scan flip-flop, so the quoted core
+       would start at 50% utilization.
+     - moderate
+     - Cell area is derived from the flip-flop count, and the floorplan script sizes the core from the
+       synthesized netlist.
+     - First synthesis and floorplan record in ``runs/``
+   * - S1
+     - A framing error in a tag 0 or tag 1 view stops retirement of the previous slice, because its last tag 1
+       ray never comes. With the line count advancing, dispatch waits for ever on that half. Without it, the
+       next line's downstream views add into the wrong slice.
+     - serious
+     - On a framing error the front end drops the partial view, the lanes and a running retirement drain, both
+       halves are cleared without retiring, and ingress realigns as after a start. The two accumulating slices
+       are lost, and the specification says so.
+     - ``test=framing``; Murphi band model
+   * - S2
+     - An asynchronous assertion of one reset clears handshake registers that the other, running domain reads,
+       at any point of its cycle. The core can see a false request, or go metastable.
+     - serious
+     - The handshake registers and the slave's ready outputs have no asynchronous reset. They are cleared
+       synchronously from the synchronized form of both resets.
+     - ``test=reset_core``, ``test=reset_lite``; sign-off crossings check
+   * - S3
+     - Retirement could start while an older ray was still adding, because lanes finish out of order. A ray
+       that lost 62 cycles to contention ended after the last ray, and its late updates landed in the next
+       slice.
+     - serious
+     - Retirement starts only when every tag 1 ray has been dispatched and no lane, queue, crossbar register or
+       bank pipeline holds an update for the half.
+     - Murphi band model (weakened rule gives a counterexample); ``test=workload``
+   * - S4
+     - The skew between the ``clk`` and ``lite_clk`` pins was bounded nowhere. A 0.3 ns late ``lite_clk`` breaks
+       hold on the crossing paths while both the chip and the block sign off clean.
+     - serious
+     - The skew is bounded at 0.1 ns at the macro pins. The block adds it to the uncertainty of the paths
+       between the clocks, and the integration notes ask the chip to check it.
+     - Constraints (inter-clock uncertainty); sign-off timing

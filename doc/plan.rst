@@ -1,0 +1,204 @@
+Backprojector design plan
+=========================
+
+The backprojector is the reconstruction engine of a dual-plane line-scan X-ray security scanner. It takes
+calibrated detector lines from the line hub, filters every view with a ramp filter and smears each filtered
+sample along its ray into a 64 x 64 voxel slice. The slices are accumulated in eight two-port SRAMs and returned
+to the hub as a stream of 16-bit voxels, one slice per belt line. The block is one flat hard macro in IHP
+SG13G2, clocked at 100 MHz, with about 33,000 standard cells and eight ``RM_IHPSG13_2P_1024x32_c2_bm_bist``
+macros. What is seen at the ports and registers is specified in the interface specification; this plan covers
+how the design meets it.
+
+Data flow
+---------
+
+================= ======================= ============================================================
+Stage             Unit                    Work
+================= ======================= ============================================================
+1                 ``ingress``             stream handshake, beat, view and line counts, framing checks
+2                 ``ramp_filter``         32-tap symmetric FIR per view, two time-shared multipliers
+3                 ``ray_dispatch``        ray geometry with one division and two multiplies, 16-sample
+                                          block handed out in a spreading order
+4                 ``ray_lane`` x LANES    fixed-point stepping, two weighted updates per column
+5                 ``voq`` x LANES         eight request queues per lane, one per bank
+6                 ``islip``               one request-grant-accept iteration per cycle
+7                 ``crossbar``            bank j registers the head of the accepted queue (i, j)
+8                 ``bank`` x 8            read-add-write with forwarding, retire reads, zeroing
+9                 ``retire``              beat assembly in x order on ``m_axis``
+10                ``regfile``,            registers, counters, interrupt, and the AXI4-Lite slave in
+                  ``lite_slave``          its own clock domain
+                  ``band_control``        engine states, half states, retirement start, stop, recovery
+================= ======================= ============================================================
+
+A line is four views of 128 channels. The filter needs the 16 channels on either side of an output, so it keeps
+a sliding window of 32 samples and produces one output every 8 cycles with two multipliers, about 1,024 cycles a
+view. Dispatch collects 16 filtered samples and hands their rays to free lanes in a spreading order. Neighbouring
+channels are about half a voxel apart, so rays handed out in channel order would start in the same bank at the
+same time. Along a ray of slope -1 the sum x + y is constant, and such a ray loads only two banks. The spreading
+order puts the rays in flight about a voxel apart, so they start in different banks.
+
+Each lane steps its ray over 64 columns (rows for a steep ray) and emits one update a cycle into the queue of the
+target bank. The queues of all lanes form a virtual output queue switch, and one iSLIP iteration a cycle matches
+lanes to banks. The grant and accept pointers move only on an accepted grant, which desynchronizes them under
+load, so a single iteration reaches close to a full match. The letter comparing iteration counts of iSLIP and
+parallel hierarchical matching (section IV) reports that iSLIP needs 2 to 3 iterations to converge at 16 ports.
+We run one iteration a cycle and rely on the queues to absorb the rest, which the cycle model measures.
+
+Band
+~~~~
+
+Voxel (x, y) lives in bank (x + y) mod 8 at address {half, y, x[5:3]}. The two voxels of one column fall in
+adjacent banks, and the eight voxels of one retire beat (one row, x = 8k to 8k + 7) fall in all eight banks at
+one address, so a beat needs one read from every bank. In line n the downstream views (tags 0 and 1) complete
+slice n - 1 in half (n + 1) mod 2, which then retires while the upstream views (tags 2 and 3) add into slice n.
+Tag 2 of line n + 1 is the next writer of the retiring half, which leaves retirement about half a line.
+
+A half starts to retire only when every ray of the tag 1 view has been dispatched and no lane, queue, crossbar
+register or bank pipeline holds an update for it. Each of those units reports a ``holds_half`` flag from its
+own registers, and an update is in exactly one of them at every clock edge. The rule "the last tag 1 ray has
+drained" is not enough, because lanes finish out of order: a ray that lost cycles to contention can still be
+adding after a later ray has finished.
+
+Each bank reads the retiring half in a cycle whose crossbar slot is empty, writes zero and queues the converted
+voxel. Retirement therefore costs no grant cycles while the banks have idle slots. At 0.8 grants per lane a bank
+is idle about 2,000 cycles a line, against 512 retire reads. When dispatch waits for a half that is still
+retiring, the lagging banks are held in the scheduler until they finish, and those cycles count against the
+grant figure (``RETIRE_HOLD_CYCLES``).
+
+Pipeline and timing
+-------------------
+
+============== ==========================================================================
+Cycle after    Stage
+grant
+============== ==========================================================================
+0              request, grant, accept, pointer update, queue pop (one-cycle loop)
+1              crossbar register beside the scheduler
+2              bank input register at the bank, after a full cycle of wire
+3              SRAM latches the read address
+4              read data register at the SRAM's DOUT pins
+5              forwarding compare, add and saturate into the result register (one-cycle loop)
+6              SRAM latches the write
+============== ==========================================================================
+
+A granted update is written six cycles after its grant, one inside the requirement's limit of seven, and
+nothing can delay it. A read latched at edge g + 3 sees writes latched at earlier edges only, since the macro
+has no same-address conflict handling. The writes of the three previous grants land at edges g + 3, g + 4 and
+g + 5, so the add stage forwards from the result register and two delayed copies of it, most recent first.
+Retire reads use the same path.
+
+SRAM read path
+~~~~~~~~~~~~~~
+
+The macro's clock-to-output at the slow corner is 7.41 to 7.57 ns over its load range (Liberty,
+slow_1p08V_125C, ``A_DOUT`` from ``A_CLK``). With the 5% late derate this is 7.95 ns. With 0.3 ns of setup
+uncertainty and about 0.15 ns of flip-flop setup, the read data register has about 1.6 ns for wire, so it sits
+at the DOUT pins with no logic ahead of it. ``A_DOUT`` allows at most 64 fF of load, which a short wire to one
+flip-flop input per bit meets.
+
+Hold at the SRAM inputs
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The address and data inputs need 0.85 ns of hold at the slow corner and 0.34 ns at the fast corner (Liberty,
+``A_ADDR`` and ``B_DIN`` hold_rising at the smallest slew). The bank input and result registers that drive them
+launch at about the same clock arrival as the SRAM clock pin, so each input needs about 1 ns of delay cells. The
+flow repairs hold with margin and the run record gives the buffer count.
+
+Port budgets
+~~~~~~~~~~~~
+
+================ ========= ============== ==================================================
+Interface        Clock     Outside budget Inside the block (period - budget - uncertainty)
+================ ========= ============== ==================================================
+``s_axis_*``     clk       3.5 ns         6.2 ns
+``m_axis_*``     clk       4.0 ns         5.7 ns
+``s_axil_*``     lite_clk  10 ns          9.7 ns
+``irq``          clk       5.0 ns         4.7 ns
+================ ========= ============== ==================================================
+
+Budgets count from the mean clock arrival at the port registers. Every stream input goes into a register next
+to its pin, and every output comes from one, so the inside budget is spent on wire and a buffer. Inputs are
+driven by ``sg13g2_buf_4``. Stream outputs carry 10 fF, the register port, interrupt and scan outputs 20 fF.
+
+Clocks, resets and test
+-----------------------
+
+``lite_clk`` is divided by two from ``clk`` outside the block, and its rising edges fall on rising edges of
+``clk``. Both clocks are timed together, and every path between them has half a ``clk`` period or a whole one.
+The skew between the two clock pins is bounded at 0.1 ns, and the constraints add it to the setup and hold
+uncertainty of every path between the clocks. Without that bound the chip's clock divider could deliver
+``lite_clk`` late enough to break hold on the crossing paths while both the chip and the block sign off clean,
+because the chip times the macro from its Liberty model, which holds only port timing.
+
+The register file sits in the core domain. The AXI4-Lite slave alone is in the ``lite_clk`` domain and passes
+each access to the core with a toggle handshake. Each reset is asserted asynchronously for its own domain and
+released through a two-stage synchronizer. The registers of the handshake, and the slave's ready outputs, have
+no asynchronous reset. They are cleared synchronously from the synchronized form of both resets, which the
+other domain reads as timed signals. An asynchronous clear there would change a toggle or a ready at any point
+of the other domain's cycle, and the running domain could see a false request or go metastable.
+
+Every flip-flop is an ``sg13g2_sdfrbpq_1`` scan flip-flop. Chains are stitched by placement, 15 chains on
+``clk`` and one on ``lite_clk``, and no chain ends on the first stage of a synchronizer. Clock gates are
+``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable driven by ``scan_en`` or
+``test_mode``. In ``test_mode`` the reset synchronizers are bypassed, so scan controls every reset. The
+constraints have two modes, ``func`` and ``shift`` (both clocks at 20 MHz).
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle with the long edge south, sized so that the standard cells after synthesis
+(counted with scan flip-flops) and the macros fill 46% of the core. The crossbar is wire-bound, which is why
+the utilization starts this low.
+
+.. code-block:: text
+
+   +-----------+-------------------------+-----------+
+   | B3  R0    |                         |  B7 MY    |
+   |==channel==|  crossbar, scheduler    |==channel==|
+   | B2  MX    |  request queues         |  B6 R180  |
+   | B1  R0    |  lanes                  |  B5 MY    |
+   |==channel==|  dispatch               |==channel==|
+   | B0  MX    |                         |  B4 R180  |
+   | registers      filter        retire             |
+   +---------------- s_axis ---- m_axis --------------+
+
+The SRAMs (685.5 x 385.4 um, pins on one long edge) stand unrotated in two columns of four at the west and east
+edges, flush with the north edge. Each column is two pairs whose pin edges face each other across a channel of
+about 130 um, which opens into the central spine. A rotation by 90 degrees is ruled out, because the macro's
+supply pins are vertical Metal4 and only horizontal Metal5 straps can cross them. The scheduler, queues and
+crossbar sit in the middle of the spine, level with the middle of the columns, so the four channel mouths are
+about equally far from them. Each bank's read data register sits at its DOUT pins and the rest of the bank at
+the channel mouth. The lanes and dispatch sit below the scheduler, the filter near ``s_axis`` and retirement
+near ``m_axis`` in the south strip, and the register file and slave in the south-west corner near the west pins.
+
+Pins: both streams on the south edge in the line hub's order, ``s_axis`` about a third of the way from the west
+and ``m_axis`` about two thirds. The register port, interrupt, clocks, resets and scan use the south part of the
+west edge, below the SRAM column.
+
+Power grid
+~~~~~~~~~~
+
+Signals use Metal1 to Metal5. The grid has Metal1 rails on the rows, horizontal Metal5 straps across the SRAM
+columns, which pick up the macros' vertical Metal4 supply pins, Metal5 straps at a sparse pitch across the
+spine, and vertical TopMetal1 straps over the whole die, which are also the block's supply pins. TopMetal2 is
+left to the chip, whose straps feed ours where they cross. The static drop limit is 3% on each rail.
+
+Throughput
+----------
+
+A line is 512 rays of 64 columns with two updates each, 65,536 updates. At 0.8 grants per lane and cycle, eight
+lanes grant 6.4 updates a cycle, so a line takes 10,240 cycles. That leaves 760 cycles of the 11,000-cycle
+budget for view changes, pipeline fill and any retire hold. With fewer lanes the budget scales by 8 / LANES.
+With more than eight, the eight banks cap the figure at 8 / LANES (0.89 at 9 lanes, 0.80 at 10).
+
+Dispatch must hand out a ray about every 20 cycles (one ray a lane every 160 cycles). It computes the
+detector point with one multiply, the slope with a sequential division and the start with a second multiply,
+pipelined so that a ray is ready at least every 16 cycles.
+
+Verification
+------------
+
+The interface specification and a bit-exact Python reference model come first. The bank's forwarding pipeline
+and the band's retire and clear rules are model-checked in Murphi (``make model``). The self-checking testbench
+is written from the specification alone. Its sustained run feeds six lines of a four-view fan-beam geometry with
+the slice stream always ready, prints the line cycles and the grant figure, and gives the activity for power.
