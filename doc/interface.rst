@@ -90,16 +90,22 @@ Framing errors
 ~~~~~~~~~~~~~~
 
 On a framing error the offending beat is discarded, ``IRQ_STATUS.FRAMING`` is set and the count
-``FRAMING_ERRORS`` is incremented. The engine then recovers as follows:
+``FRAMING_ERRORS`` is incremented. A beat that breaks more than one rule is one error. The engine then recovers
+as follows:
 
-1. Ingress discards beats up to the realigning beat, as above.
-2. The filter and dispatch drop the partial view. Rays that were already handed to lanes finish.
-3. A retirement that is running completes, and its slice leaves on ``m_axis`` whole.
+1. Ingress discards beats up to the realigning beat, as above. The offending beat never counts as the
+   realigning beat, even when it has ``tlast`` and tag 3.
+2. The filter and dispatch drop every sample and ray that has not yet been handed to a lane, of whatever view.
+   Rays that were already handed to lanes finish.
+3. A retirement that has started completes, and its slice leaves on ``m_axis`` whole.
 4. Both halves of the band are cleared without being retired (1,024 cycles).
 5. The engine continues as after a start, with the next line counted as line 0.
 
-The two slices that were accumulating in the band are lost. The first slice retired after the recovery holds
-only the tag 0 and tag 1 views of line 0, as after a start.
+Every slice that had not started to retire when the error was taken is lost. Whether the slice completed by
+the tag 1 view of the current line had started to retire depends on how far the pipeline was behind ingress, so
+after an error in a tag 2 or tag 3 view that slice may or may not come out. A slice that comes out is always
+whole and correct. The first slice retired after the recovery holds only the tag 0 and tag 1 views of line 0,
+as after a start.
 
 Ramp filter
 -----------
