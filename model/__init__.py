@@ -1,0 +1,1 @@
+"""Reference, workload and cycle models of the slice backprojector."""
