@@ -81,7 +81,7 @@ Ingress realigns after a reset, after a start and after a framing error. It then
 to and including the next beat that has ``tlast`` high and tag 3, and counts the next beat as beat 0 of view 0
 of line 0. A line's beats are thus never mixed with those of another line.
 
-``s_axis_tready`` is low while ``rst_n`` is asserted, while the engine is idle or clearing, and whenever the
+``s_axis_tready`` is low while ``rst_n`` is asserted, while the engine is in IDLE or INIT, and whenever the
 filter, dispatch or the band cannot take more samples. While ingress discards beats to realign, it keeps
 ``s_axis_tready`` high, except after a framing error once the realigning beat has been taken, from which
 point it waits for the recovery below to end.
@@ -97,12 +97,13 @@ as follows:
    realigning beat, even when it has ``tlast`` and tag 3.
 2. The filter and dispatch drop every sample and ray that has not yet been handed to a lane, of whatever view.
    Rays that were already handed to lanes finish.
-3. A retirement that has started completes, and its slice leaves on ``m_axis`` whole.
+3. A retirement that has started completes, and so does the retirement of a slice whose tag 1 view had been
+   handed to lanes in full. Its slice leaves on ``m_axis`` whole.
 4. Both halves of the band are cleared without being retired (1,024 cycles).
 5. The engine continues as after a start, with the next line counted as line 0.
 
-Every slice that had not started to retire when the error was taken is lost. Whether the slice completed by
-the tag 1 view of the current line had started to retire depends on how far the pipeline was behind ingress, so
+Every other slice in the band is lost. Whether the slice completed by the tag 1 view of the current line had
+been handed out in full depends on how far the pipeline was behind ingress, so
 after an error in a tag 2 or tag 3 view that slice may or may not come out. A slice that comes out is always
 whole and correct. The first slice retired after the recovery holds only the tag 0 and tag 1 views of line 0,
 as after a start.
@@ -304,7 +305,7 @@ Bit Name      Meaning
 2   STOPPING  engine in STOPPING
 3   INIT      engine in INIT
 4   RECOVER   engine in RECOVER
-5   RETIRING  a half is retiring
+5   RETIRING  a slice is retiring, from its first read until its last beat leaves
 6   SATURATED an accumulator has saturated since the last start
 === ========= ==================================================================
 
@@ -368,5 +369,7 @@ Event and W1C clear of its IRQ bit in one cycle  The bit stays set
 Configuration write outside IDLE                 SLVERR, no change
 Stop while ingress is between lines              Takes effect at once; no further beat is taken
 Framing error during a retirement                The retirement completes; both halves are then cleared
+Framing error in STOPPING                        The front end is flushed, the engine drains and goes to IDLE
+Beat taken in the cycle of a stop                It starts a line, which finishes before the stop
 Counter at 0xFFFF_FFFF                           Holds
 ================================================ ============================================================
