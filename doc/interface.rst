@@ -203,8 +203,10 @@ recovery from a framing error. In line n:
 
 Slice n - 1 is complete once every ray of line n's tag 1 view has been dispatched and no lane, request queue or
 bank pipeline holds an update for half (n + 1) mod 2. Only then does that half start to retire. While it
-retires, every voxel is read, converted and sent on ``m_axis``, and its accumulator is cleared to zero. Dispatch
-holds the first ray that is aimed at a half until that half has been retired and cleared. A stall of
+retires, every voxel is read, converted and sent on ``m_axis``, and its accumulator is cleared to zero. The halves
+retire in turn, half 1 first after a start or a recovery, so slices leave in belt order. Dispatch holds the
+first ray that is aimed at a half, including a ray that gives no update, until that half has been retired and
+cleared, that is until its last zero is written. The slice may still be leaving on ``m_axis`` then. A stall of
 ``m_axis_tready`` therefore backs up to ``s_axis_tready`` and never mixes two slices.
 
 The slice retired in line 0 holds only the tag 0 and tag 1 views of line 0. Every later slice holds the tag 2

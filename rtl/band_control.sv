@@ -123,7 +123,9 @@ module band_control (
     end
   end
 
-  assign retire_pick = can_retire[!last_retired] ? !last_retired : last_retired;
+  // The halves retire strictly in turn, so slices leave in belt order even if an update of the older
+  // slice is held up for longer than a line.
+  assign retire_pick = !last_retired;
   assign retire_go = can_retire[retire_pick];
 
   // drain and sweep completion
@@ -212,6 +214,7 @@ module band_control (
       if (issue_clear) begin
         sweeping <= 1'b1;
         sweep_retire <= 1'b0;
+        last_retired <= 1'b0;
       end else if (retire_go) begin
         sweeping <= 1'b1;
         sweep_retire <= 1'b1;
