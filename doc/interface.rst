@@ -313,7 +313,7 @@ Bit Name      Meaning
 
 Every register, counter and the band reset to zero on ``rst_n``, and the counters, ``LINE_COUNT`` and
 ``STATUS.SATURATED`` also on a start. Counters saturate at 0xFFFF_FFFF. ``LINE_COUNT`` counts a line when its
-first beat is taken. The grant figure of the requirements is ``GRANTS / LANE_REQUEST_CYCLES``, counted over
+first beat is taken, and a discarded beat never counts. The grant figure of the requirements is ``GRANTS / LANE_REQUEST_CYCLES``, counted over
 every cycle in which a lane holds at least one request, including cycles in which retirement holds a bank.
 
 Interrupt
@@ -321,16 +321,20 @@ Interrupt
 
 ``IRQ_STATUS.SLICE`` is set when the last beat of a slice leaves on ``m_axis``, ``STOPPED`` when a stop completes,
 and ``FRAMING`` and ``SATURATION`` as above. Writing 1 to a bit clears it. An event in the same cycle as the
-write that clears its bit wins, and the bit stays set. ``irq`` is high while any bit of
-``IRQ_STATUS & IRQ_ENABLE`` is set, one ``clk`` cycle after the register changes.
+write that clears its bit wins, and the bit stays set. An event sets its bit at most three ``clk`` cycles after
+it happens (for ``SLICE``, after the handshake of the last beat). ``irq`` is high while any bit of
+``IRQ_STATUS & IRQ_ENABLE`` is set, one ``clk`` cycle after the register changes, so ``irq`` rises at most four
+``clk`` cycles after an enabled event.
 
 Register accesses
 -----------------
 
 The slave takes one access at a time and answers it before it takes the next. A write is taken once both the
 address and the data have arrived, in either order. When a read and a write are both waiting, the write is
-taken first. Each access passes to the register file in the ``clk`` domain and back, and an access takes about
-four ``lite_clk`` cycles from the address to the response.
+taken first. A write counts as waiting only once both its address and its data have arrived. Each access
+passes to the register file in the ``clk`` domain and back, and an access takes about five ``lite_clk`` cycles
+from the address to the response. The slave's ready outputs are registered, so an access is taken at the
+``lite_clk`` edge after the one at which the slave became ready.
 
 Resets
 ------
@@ -342,14 +346,16 @@ second rising edge of its clock after the release, when the synchronizer output 
 ``rst_n`` alone resets the core: ingress, filter, dispatch, lanes, queues, scheduler, banks, retirement, the
 register file and the counters. ``s_axis_tready`` and ``m_axis_tvalid`` go low at once. A slice that was leaving
 on ``m_axis`` is cut off without ``tlast``. While the core is in reset, the slave holds ``s_axil_awready``,
-``s_axil_wready`` and ``s_axil_arready`` low, and an access that it had already taken is answered with SLVERR
-(read data zero) without reaching the register file. When the reset ends, the engine enters INIT and clears
-the band, and the register port takes accesses again from the first ``lite_clk`` edge at which the slave sees
-the core out of reset.
+``s_axil_wready`` and ``s_axil_arready`` low. Every access that the slave has taken and not yet answered when
+``rst_n`` falls is answered with SLVERR (read data zero), whether or not the register file had already
+performed it, because the reset clears the register file in any case. When the reset ends, the engine enters
+INIT and clears the band. The slave becomes ready at the first ``lite_clk`` edge at or after the end of the
+reset, and takes an access from the second such edge.
 
 ``lite_rst_n`` alone resets only the slave. The engine goes on, and ``irq`` keeps its value. An access that
 the slave had taken is dropped without a response. If it had already reached the register file, a write there
-takes effect. The slave takes a new access from the first ``lite_clk`` edge after its reset ends.
+takes effect. The slave becomes ready at the first ``lite_clk`` edge after its reset ends, and takes an access
+from the second.
 
 Both ends of the handshake between the slave and the register file are cleared whenever either reset is
 asserted. The clearing is synchronous in each domain, from the synchronized form of both resets, so that the
