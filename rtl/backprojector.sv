@@ -1,6 +1,6 @@
 // Slice backprojector top level
 module backprojector #(
-  parameter int LANES = 8,
+  parameter int LANES = 6,
   parameter int VOQ_DEPTH = 2,
   parameter int SCAN_CHAINS = 16
 ) (
