@@ -5,7 +5,7 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
+odb = "build/flow/4_place.odb"
 gds = "build/flow/6_final.gds"
 
 [[macro]]
@@ -27,3 +27,48 @@ reason = "scan chains are stitched after placement; the RTL ties scan_out low"
 
 [power]
 workload = "test=workload"
+
+# Drivers and loads of the ports, from the specification's integration notes
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
+
+[[timing.port]]
+name = "s_axil_*"
+load_ff = 20
+
+[[timing.port]]
+name = "irq"
+load_ff = 20
+
+# Scan ports shift at 20 MHz with half the period outside
+[[timing.port]]
+name = "scan_*"
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+load_ff = 20
+
+# The functional budgets hold in shift mode too
+[[timing.port]]
+name = "s_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 3.5]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = "m_axis_*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = "s_axil_*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 5.0]

@@ -1,0 +1,120 @@
+# Backprojector build: make synth, floorplan, pdn, place
+
+THREADS ?= 8
+PYTHON ?= python3
+DESIGN_JSON ?= design.json
+OPENROAD ?= openroad
+YOSYS ?= yosys
+
+FLOW := build/flow
+LOGS := $(FLOW)/logs
+STAMPS := $(FLOW)/stamps
+RTL_FILES := $(shell $(PYTHON) flow/rtl_files.py $(DESIGN_JSON))
+
+export TMPDIR := /tmp
+# save_image runs the GUI off screen
+export QT_QPA_PLATFORM := offscreen
+export THREADS PYTHON RTL_FILES
+
+.DELETE_ON_ERROR:
+.PHONY: all synth floorplan pdn place check-place check-floorplan check-floorplan-selftest signoff-early clean FORCE
+.PHONY: ci test test-model test-bench model
+all: place
+
+# Inputs of each stage, by content
+SETTINGS := flow/settings.tcl
+OPEN := $(SETTINGS) flow/open.tcl
+SDC := flow/rc.tcl flow/constraints/flow.sdc flow/constraints/block.sdc
+SYNTH_INPUTS := $(RTL_FILES) $(wildcard $(DESIGN_JSON)) $(SETTINGS) flow/synth.tcl flow/synth_units.py
+FLOORPLAN_INPUTS := $(FLOW)/1_synth.v $(OPEN) flow/floorplan.tcl
+PDN_INPUTS := $(FLOW)/2_floorplan.odb $(OPEN) flow/pdn.tcl
+PLACE_INPUTS := $(FLOW)/3_pdn.odb $(OPEN) $(SDC) flow/place.tcl flow/scan_chains.tcl flow/clock_source.tcl
+
+# A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage
+# reruns on new content and never on a new date alone.
+$(STAMPS)/%.sha256: FORCE
+	@mkdir -p $(STAMPS)
+	@sha256sum $(INPUTS_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(STAMPS)/floorplan.sha256: $(FLOW)/1_synth.v
+$(STAMPS)/pdn.sha256: $(FLOW)/2_floorplan.odb
+$(STAMPS)/place.sha256: $(FLOW)/3_pdn.odb
+
+INPUTS_synth = $(SYNTH_INPUTS)
+INPUTS_floorplan = $(FLOORPLAN_INPUTS)
+INPUTS_pdn = $(PDN_INPUTS)
+INPUTS_place = $(PLACE_INPUTS)
+
+# Stages
+synth: $(FLOW)/1_synth.v
+$(FLOW)/1_synth.v: $(STAMPS)/synth.sha256
+	@mkdir -p $(LOGS) $(FLOW)/reports
+	$(YOSYS) -c flow/synth.tcl > $(LOGS)/1_synth.log 2>&1 || (tail -20 $(LOGS)/1_synth.log; exit 1)
+
+floorplan: $(FLOW)/2_floorplan.odb
+$(FLOW)/2_floorplan.odb: $(STAMPS)/floorplan.sha256
+	$(call openroad,floorplan,2_floorplan)
+
+pdn: $(FLOW)/3_pdn.odb
+$(FLOW)/3_pdn.odb: $(STAMPS)/pdn.sha256
+	$(call openroad,pdn,3_pdn)
+
+place: $(FLOW)/4_place.odb
+$(FLOW)/4_place.odb: $(STAMPS)/place.sha256
+	$(call openroad,place,4_place)
+
+define openroad
+	@mkdir -p $(LOGS) $(FLOW)/reports
+	$(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/$(1).tcl > $(LOGS)/$(2).log 2>&1 \
+	  || (tail -20 $(LOGS)/$(2).log; exit 1)
+endef
+
+# Checks on the placed design, in each mode. A constraint that matches nothing only warns in OpenSTA,
+# so its warnings fail the check here.
+check-place: $(FLOW)/4_place.odb
+	@for mode in func shift; do \
+	  log=$(LOGS)/check_place_$$mode.log; \
+	  MODE=$$mode $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/check_place.tcl > $$log 2>&1 \
+	    || { grep -E "CHECK FAILED|ERROR|Error" $$log | head -40; echo "placement checks failed in mode $$mode"; exit 1; }; \
+	  if grep -E "WARNING STA-[0-9]+.*(not found|matches nothing|no valid)" $$log; then \
+	    echo "a constraint of mode $$mode matches nothing"; exit 1; fi; \
+	  grep "Placement checks passed" $$log; \
+	done
+
+check-floorplan: check-place
+	$(PYTHON) scripts/check_floorplan.py $(FLOW)/reports/layout.json
+
+# The bad floorplan must fail, and for its planted faults rather than a crash
+check-floorplan-selftest:
+	@mkdir -p $(FLOW)
+	@$(PYTHON) scripts/check_floorplan.py tests/cases/floorplan_bad.json > $(FLOW)/check_floorplan_selftest.log 2>&1; \
+	status=$$?; cat $(FLOW)/check_floorplan_selftest.log; \
+	if [ $$status -eq 0 ]; then echo "check_floorplan.py passed the bad floorplan"; exit 1; fi; \
+	for fault in "utilization at the floorplan is 52.0%" "bank 2 is R0, expected MX" \
+	    "scan chain 15 holds flops of ['clk']" "section 'routing' is missing"; do \
+	  grep -qF "$$fault" $(FLOW)/check_floorplan_selftest.log || { echo "missed: $$fault"; exit 1; }; \
+	done; echo "check_floorplan.py rejected the bad floorplan for its planted faults"
+
+# Tests of the RTL and the models
+SIGNOFF_CONFIG ?= signoff/backprojector.toml
+SIGNOFF_OUT := build/signoff
+test-model:
+	$(PYTHON) -m pytest -q model/tests
+
+test-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/function
+
+test: test-model test-bench
+
+include model/murphi/model.mk
+
+# Continuous integration: the tests, the flow through placement and its checks
+ci: test check-floorplan-selftest place check-place check-floorplan signoff-early
+
+# Sign-off's constraint and tap checks on the placed database
+signoff-early: $(FLOW)/4_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.odb --out $(SIGNOFF_OUT)/early
+
+clean:
+	rm -rf $(FLOW)/*.v $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.json $(FLOW)/*.constr $(FLOW)/logs $(FLOW)/reports $(STAMPS)
