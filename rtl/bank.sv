@@ -260,6 +260,19 @@ module bank #(
     end
   end
 
+  // local copy of the shift
+  // SHIFT lives in the register file across the die. A copy here keeps that wire out of the conversion path,
+  // and SHIFT changes only in IDLE, when no voxel is converted.
+  logic [4:0] shift_local;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      shift_local <= '0;
+    end else begin
+      shift_local <= shift;
+    end
+  end
+
   // voxel conversion
   // Shifting twice the accumulator by s leaves the rounding bit in bit 0, and adding it to the value
   // shifted once more rounds half up without a 33-bit intermediate sum.
@@ -267,7 +280,7 @@ module bank #(
   logic signed [32:0] rounded;
   logic [15:0]        clamped;
 
-  assign scaled = $signed({retire_value, 1'b0}) >>> shift;
+  assign scaled = $signed({retire_value, 1'b0}) >>> shift_local;
   assign rounded = (scaled >>> 1) + $signed({32'd0, scaled[0]});
 
   always_comb begin
