@@ -1,0 +1,13 @@
+Run table
+=========
+
+One row per flow run that reached a stage. Setup and hold are the worst slack at the slow corner in the flow's
+own timing (ideal clocks before the clock tree), TNS the total negative setup slack. Overflow is global
+routing overflow, DRC the router's violation count.
+
+=== ========== ========================= ========= ======= ========= ======== ===== ====== =====================
+Run Date       RTL and flow              Stage     WNS ns  TNS ns    Hold ns  Ovfl  DRC    Cell area um2 (util)
+=== ========== ========================= ========= ======= ========= ======== ===== ====== =====================
+1   2026-12-20 LANES 6, VOQ_DEPTH 2,     placement -2.703  -86.6     -0.309   n/a   n/a    1,326,573 (47%)
+               ABC default script
+=== ========== ========================= ========= ======= ========= ======== ===== ====== =====================
