@@ -40,14 +40,19 @@ for {set chain 0} {$chain < $clock_chains} {incr chain} {
 }
 lappend chains [serpentine $flops(lite_clk)]
 
-# scan_out would load a synchronizer's first stage, so a chain that would end on a synchronizer flop
-# ends on the nearest earlier flop instead.
-proc end_clear_of_sync {insts} {
+# scan_out would load a synchronizer's first stage, or share a net with a functional output port, so a
+# chain that would end on such a flop ends on the nearest earlier flop instead.
+proc ends_chain {inst} {
   global sync_pattern
+  if {[string match *${sync_pattern}* [$inst getName]]} { return 0 }
+  return [expr {[llength [[[$inst findITerm Q] getNet] getBTerms]] == 0}]
+}
+
+proc end_clear {insts} {
   set last [expr {[llength $insts] - 1}]
   set index $last
-  while {$index >= 0 && [string match *${sync_pattern}* [[lindex $insts $index] getName]]} { incr index -1 }
-  if {$index < 0} { error "a chain holds synchronizer flops only" }
+  while {$index >= 0 && ![ends_chain [lindex $insts $index]]} { incr index -1 }
+  if {$index < 0} { error "no flop of a chain can end it" }
   if {$index == $last} { return $insts }
   set moved [lindex $insts $index]
   return [concat [lreplace $insts $index $index] [list $moved]]
@@ -63,7 +68,7 @@ proc port_net {name} {
 set scan_enable [port_net scan_en]
 set report {}
 for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
-  set insts [end_clear_of_sync [lindex $chains $chain]]
+  set insts [end_clear [lindex $chains $chain]]
   if {![llength $insts]} { error "scan chain $chain is empty" }
   set previous [port_net "scan_in\[$chain\]"]
   foreach inst $insts {

@@ -154,22 +154,30 @@ module bank #(
 
   // forwarding compare
   // The compare is made a cycle ahead of the add, against the three operations that will then sit in
-  // the result register and the two history registers, so that the add loop holds only a mux.
+  // the result register and the two history registers. Its priority is resolved there too, so that the
+  // add loop sees a one-hot select.
   logic        add_update;
   logic        add_retire;
   logic        add_clear;
   logic [9:0]  add_address;
   logic [23:0] add_value;
-  logic        forward_write;
-  logic        forward_recent;
-  logic        forward_older;
+  logic        select_write;
+  logic        select_recent;
+  logic        select_older;
+  logic        select_read;
   logic        recent_valid;
   logic [9:0]  recent_address;
   logic [31:0] recent_data;
   logic [31:0] older_data;
   logic        add_writes;
+  logic        match_write;
+  logic        match_recent;
+  logic        match_older;
 
   assign add_writes = add_update || add_retire || add_clear;
+  assign match_write = add_writes && (read_address == add_address);
+  assign match_recent = write_valid && (read_address == write_address);
+  assign match_older = recent_valid && (read_address == recent_address);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -178,46 +186,88 @@ module bank #(
       add_clear <= 1'b0;
       add_address <= '0;
       add_value <= '0;
-      forward_write <= 1'b0;
-      forward_recent <= 1'b0;
-      forward_older <= 1'b0;
+      select_write <= 1'b0;
+      select_recent <= 1'b0;
+      select_older <= 1'b0;
+      select_read <= 1'b1;
     end else begin
       add_update <= read_update;
       add_retire <= read_retire;
       add_clear <= read_clear;
       add_address <= read_address;
       add_value <= read_value;
-      forward_write <= add_writes && (read_address == add_address);
-      forward_recent <= write_valid && (read_address == write_address);
-      forward_older <= recent_valid && (read_address == recent_address);
+      select_write <= match_write;
+      select_recent <= !match_write && match_recent;
+      select_older <= !match_write && !match_recent && match_older;
+      select_read <= !match_write && !match_recent && !match_older;
     end
   end
 
   // forwarding select
   logic [31:0] current;
 
+  assign current = ({32{select_write}} & write_data)
+                   | ({32{select_recent}} & recent_data)
+                   | ({32{select_older}} & older_data)
+                   | ({32{select_read}} & read_data);
+
+  // saturating add
+  // The value is 24 bits wide, so only the low 24 bits need a carry chain. It is split in two
+  // halves, and everything above the lower half (upper half, top byte and saturation) is formed for
+  // both of its carries and picked at the end. The top byte is the old one, one more or one less,
+  // and an overflow can only come from a top byte of 0x7F going up or 0x80 going down. The block sums
+  // are kept as nets, because synthesis otherwise folds the carry-select back into a slower ripple.
+  logic        value_negative;
+  (* keep *) logic [12:0] low_sum;
+  logic        low_carry;
+  logic [7:0]  high;
+  logic [7:0]  high_up;
+  logic [7:0]  high_down;
+  logic        high_max;
+  logic        high_min;
+  logic [31:0] forced_result;
+  (* keep *) logic [12:0] middle_sum [2];
+  logic        value_carry [2];
+  logic [7:0]  high_sum [2];
+  logic        overflow_case [2];
+  logic        force_case [2];
+  logic [19:0] upper_case [2];
+  logic        overflow;
+  logic        force_result;
+  logic [31:0] result;
+
+  assign value_negative = add_value[23];
+  assign low_sum = {1'b0, current[11:0]} + {1'b0, add_value[11:0]};
+  assign low_carry = low_sum[12];
+
+  assign high = current[31:24];
+  assign high_up = high + 8'd1;
+  assign high_down = high - 8'd1;
+  assign high_max = (high == 8'h7F);
+  assign high_min = (high == 8'h80);
+
+  // Clears and retires write zero, and a saturated update writes the limit of the value's sign.
+  assign forced_result = !add_update ? 32'd0 : value_negative ? 32'h8000_0000 : 32'h7FFF_FFFF;
+
   always_comb begin
-    if (forward_write) begin
-      current = write_data;
-    end else if (forward_recent) begin
-      current = recent_data;
-    end else if (forward_older) begin
-      current = older_data;
-    end else begin
-      current = read_data;
+    for (int c = 0; c < 2; c++) begin
+      middle_sum[c] = {1'b0, current[23:12]} + {1'b0, add_value[23:12]} + 13'(c);
+      value_carry[c] = middle_sum[c][12];
+      case ({value_negative, value_carry[c]})
+        2'b01: high_sum[c] = high_up;
+        2'b10: high_sum[c] = high_down;
+        default: high_sum[c] = high;
+      endcase
+      overflow_case[c] = value_negative ? (!value_carry[c] && high_min) : (value_carry[c] && high_max);
+      force_case[c] = !add_update || overflow_case[c];
+      upper_case[c] = force_case[c] ? forced_result[31:12] : {high_sum[c], middle_sum[c][11:0]};
     end
   end
 
-  // saturating add
-  logic [31:0] addend;
-  logic [31:0] sum;
-  logic        overflow;
-  logic [31:0] result;
-
-  assign addend = {{8{add_value[23]}}, add_value};
-  assign sum = current + addend;
-  assign overflow = (current[31] == addend[31]) && (sum[31] != current[31]);
-  assign result = overflow ? {current[31], {31{!current[31]}}} : sum;
+  assign overflow = low_carry ? overflow_case[1] : overflow_case[0];
+  assign force_result = low_carry ? force_case[1] : force_case[0];
+  assign result[31:12] = low_carry ? upper_case[1] : upper_case[0];
+  assign result[11:0] = force_result ? forced_result[11:0] : low_sum[11:0];
 
   // result register and write history
   always_ff @(posedge clk or negedge rst_n) begin
@@ -235,7 +285,7 @@ module bank #(
       write_valid <= add_writes;
       write_update <= add_update;
       write_address <= add_address;
-      write_data <= add_update ? result : 32'd0;
+      write_data <= result;
       recent_valid <= write_valid;
       recent_address <= write_address;
       recent_data <= write_data;

@@ -109,7 +109,9 @@ module ray_dispatch #(
   logic direction_valid;
   logic divider_in_ready;
   logic [31:0] direction_major;
-  logic [31:0] direction_minor;
+  logic [31:0] direction_doubled;
+  logic [31:0] direction_difference;
+  logic direction_quotient_bit;
   logic direction_steep;
   logic direction_negative;
   logic direction_equal;
@@ -136,7 +138,9 @@ module ray_dispatch #(
     .out_valid(direction_valid),
     .out_ready(divider_in_ready),
     .out_major(direction_major),
-    .out_minor(direction_minor),
+    .out_doubled(direction_doubled),
+    .out_difference(direction_difference),
+    .out_quotient_bit(direction_quotient_bit),
     .out_steep(direction_steep),
     .out_negative(direction_negative),
     .out_equal(direction_equal),
@@ -163,7 +167,9 @@ module ray_dispatch #(
     .flush(flush),
     .in_valid(direction_valid),
     .in_ready(divider_in_ready),
-    .in_dividend(direction_minor),
+    .in_doubled(direction_doubled),
+    .in_difference(direction_difference),
+    .in_quotient_bit(direction_quotient_bit),
     .in_divisor(direction_major),
     .in_payload({direction_steep, direction_negative, direction_equal, direction_zero, direction_tag,
                  direction_payload}),

@@ -1,6 +1,7 @@
 // Radix-2 restoring divider for the ray slope, floor(dividend * 2^16 / divisor) with
-// dividend < divisor. The cycle that loads the operands also takes the first quotient bit,
-// so a division takes 16 cycles and the next one loads as the result is taken.
+// dividend < divisor. The direction stage has already taken the first quotient bit and hands
+// over the difference and twice the dividend, so the load only picks the first remainder. The
+// other 15 bits take one cycle each, and the next division loads as the result is taken.
 module ray_divider #(
   parameter int PAYLOAD_WIDTH = 1
 ) (
@@ -10,7 +11,9 @@ module ray_divider #(
 
   input  logic                     in_valid,
   output logic                     in_ready,
-  input  logic [31:0]              in_dividend,
+  input  logic [31:0]              in_doubled,
+  input  logic [31:0]              in_difference,
+  input  logic                     in_quotient_bit,
   input  logic [31:0]              in_divisor,
   input  logic [PAYLOAD_WIDTH-1:0] in_payload,
 
@@ -35,19 +38,35 @@ module ray_divider #(
   assign idle = !busy && !out_valid;
 
   // one quotient bit
-  logic [31:0] remainder_in;
-  logic [31:0] divisor_in;
+  // The 33-bit compare-subtract is split into three blocks, the upper two formed for both borrows.
+  // The blocks are kept as nets, because synthesis otherwise folds them back into a slower ripple.
   logic [32:0] doubled;
-  logic [33:0] difference;
+  (* keep *) logic [11:0] low_difference;
+  (* keep *) logic [11:0] middle_difference [2];
+  (* keep *) logic [11:0] high_difference [2];
+  logic [10:0] middle_result;
+  logic        middle_borrow;
+  logic [10:0] high_result;
+  logic        high_borrow;
   logic quotient_bit;
   logic [31:0] remainder_next;
 
-  assign remainder_in = load ? in_dividend : remainder;
-  assign divisor_in = load ? in_divisor : divisor;
-  assign doubled = {remainder_in, 1'b0};
-  assign difference = {1'b0, doubled} - {2'b0, divisor_in};
-  assign quotient_bit = (difference[33:32] == 2'b00);
-  assign remainder_next = quotient_bit ? difference[31:0] : doubled[31:0];
+  assign doubled = {remainder, 1'b0};
+  assign low_difference = {1'b0, doubled[10:0]} - {1'b0, divisor[10:0]};
+
+  always_comb begin
+    for (int b = 0; b < 2; b++) begin
+      middle_difference[b] = {1'b0, doubled[21:11]} - {1'b0, divisor[21:11]} - 12'(b);
+      high_difference[b] = {1'b0, doubled[32:22]} - {2'b0, divisor[31:22]} - 12'(b);
+    end
+  end
+
+  assign middle_result = low_difference[11] ? middle_difference[1][10:0] : middle_difference[0][10:0];
+  assign middle_borrow = low_difference[11] ? middle_difference[1][11] : middle_difference[0][11];
+  assign high_result = middle_borrow ? high_difference[1][10:0] : high_difference[0][10:0];
+  assign high_borrow = middle_borrow ? high_difference[1][11] : high_difference[0][11];
+  assign quotient_bit = !high_borrow && !high_result[10];
+  assign remainder_next = quotient_bit ? {high_result[9:0], middle_result, low_difference[10:0]} : doubled[31:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -65,9 +84,9 @@ module ray_divider #(
       busy <= 1'b1;
       out_valid <= 1'b0;
       count <= 4'd1;
-      remainder <= remainder_next;
+      remainder <= in_quotient_bit ? in_difference : in_doubled;
       divisor <= in_divisor;
-      quotient <= {15'd0, quotient_bit};
+      quotient <= {15'd0, in_quotient_bit};
       payload <= in_payload;
     end else begin
       if (out_valid && out_ready) begin

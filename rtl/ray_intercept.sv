@@ -1,6 +1,7 @@
 // Ray start: the minor coordinate at major coordinate 0, minor_s - floor(slope * major_s / 2^16).
-// The product is formed by a radix-4 Booth multiply over the nine digits of the slope, least
-// significant first, keeping only the bits from 2^16 up.
+// The first cycle copies the ray's source coordinates out of the geometry, ordered into major and
+// minor. The product is then formed by a radix-4 Booth multiply over the nine digits of the slope,
+// least significant first, keeping only the bits from 2^16 up.
 module ray_intercept #(
   parameter int PAYLOAD_WIDTH = 1
 ) (
@@ -31,8 +32,11 @@ module ray_intercept #(
   output logic                     idle
 );
 
+  localparam int STEP_SOURCE = 0;
   localparam int STEP_LAST_DIGIT = 8;
-  localparam int STEP_SUBTRACT = 9;
+  localparam int STEP_FIRST_ADD = 2;
+  localparam int STEP_LAST_ADD = 10;
+  localparam int STEP_SUBTRACT = 11;
 
   logic                     busy;
   logic [3:0]               count;
@@ -64,21 +68,23 @@ module ray_intercept #(
 
   assign source_x = geometry[288 * tag +: 32];
   assign source_y = geometry[288 * tag + 32 +: 32];
-  assign major_source = steep ? source_y : source_x;
-  assign minor_source = steep ? source_x : source_y;
 
   // Booth digit and partial sum
+  // The multiple of each digit is formed a cycle ahead into the addend register, so that the
+  // accumulation loop holds only the adder.
   logic [22:0] booth_window;
-  logic [3:0] next_count;
   logic [2:0] digit;
   logic signed [34:0] multiple;
-  logic signed [34:0] addend;
   logic digit_negative;
+  logic signed [34:0] addend;
+  logic addend_negative;
+  (* keep *) logic [12:0] low_sum;
+  (* keep *) logic [12:0] middle_sum [2];
+  (* keep *) logic [10:0] high_sum [2];
+  logic middle_carry;
   logic signed [34:0] partial_sum;
 
-  // The digit of the next step is picked a cycle ahead, off the adder path.
   assign booth_window = {{4{slope[17]}}, slope, 1'b0};
-  assign next_count = count + 4'd1;
   assign digit_negative = digit[2] && (digit[1:0] != 2'b11);
 
   always_comb begin
@@ -87,10 +93,22 @@ module ray_intercept #(
       3'b011, 3'b100: multiple = 35'(major_source) <<< 1;
       default: multiple = '0;
     endcase
-    addend = digit_negative ? ~multiple : multiple;
   end
 
-  assign partial_sum = partial + addend + 35'(digit_negative);
+  // carry-select accumulation
+  // The block sums are kept as nets, because synthesis otherwise folds them back into a slower ripple.
+  assign low_sum = {1'b0, partial[11:0]} + {1'b0, addend[11:0]} + 13'(addend_negative);
+
+  always_comb begin
+    for (int c = 0; c < 2; c++) begin
+      middle_sum[c] = {1'b0, partial[23:12]} + {1'b0, addend[23:12]} + 13'(c);
+      high_sum[c] = partial[34:24] + addend[34:24] + 11'(c);
+    end
+  end
+
+  assign middle_carry = low_sum[12] ? middle_sum[1][12] : middle_sum[0][12];
+  assign partial_sum = {middle_carry ? high_sum[1] : high_sum[0],
+                        low_sum[12] ? middle_sum[1][11:0] : middle_sum[0][11:0], low_sum[11:0]};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -104,6 +122,10 @@ module ray_intercept #(
       payload <= '0;
       partial <= '0;
       start <= '0;
+      major_source <= '0;
+      minor_source <= '0;
+      addend <= '0;
+      addend_negative <= 1'b0;
     end else if (flush) begin
       busy <= 1'b0;
       out_valid <= 1'b0;
@@ -122,11 +144,19 @@ module ray_intercept #(
         out_valid <= 1'b0;
       end
       if (busy) begin
-        count <= next_count;
-        digit <= booth_window[2 * next_count +: 3];
-        if (count < 4'(STEP_LAST_DIGIT)) begin
+        count <= count + 4'd1;
+        if (count == 4'(STEP_SOURCE)) begin
+          major_source <= steep ? source_y : source_x;
+          minor_source <= steep ? source_x : source_y;
+        end
+        if (count > 4'(STEP_SOURCE) && count <= 4'(STEP_LAST_DIGIT + 1)) begin
+          addend <= digit_negative ? ~multiple : multiple;
+          addend_negative <= digit_negative;
+          digit <= booth_window[2 * count +: 3];
+        end
+        if (count >= 4'(STEP_FIRST_ADD) && count < 4'(STEP_LAST_ADD)) begin
           partial <= partial_sum >>> 2;
-        end else if (count == 4'(STEP_LAST_DIGIT)) begin
+        end else if (count == 4'(STEP_LAST_ADD)) begin
           partial <= partial_sum;
         end else if (count == 4'(STEP_SUBTRACT)) begin
           start <= minor_source - partial[31:0];
