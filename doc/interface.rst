@@ -346,14 +346,17 @@ second rising edge of its clock after the release, when the synchronizer output 
 ``rst_n`` alone resets the core: ingress, filter, dispatch, lanes, queues, scheduler, banks, retirement, the
 register file and the counters. ``s_axis_tready`` and ``m_axis_tvalid`` go low at once. A slice that was leaving
 on ``m_axis`` is cut off without ``tlast``. While the core is in reset, the slave holds ``s_axil_awready``,
-``s_axil_wready`` and ``s_axil_arready`` low. Every access that the slave has taken and not yet answered when
-``rst_n`` falls is answered with SLVERR (read data zero), whether or not the register file had already
-performed it, because the reset clears the register file in any case. When the reset ends, the engine enters
-INIT and clears the band. The slave becomes ready at the first ``lite_clk`` edge at or after the end of the
-reset, and takes an access from the second such edge.
+``s_axil_wready`` and ``s_axil_arready`` low. The slave learns of the reset through the core's synchronizer,
+so its ready outputs fall, and it starts to refuse accesses, at most two ``clk`` cycles after ``rst_n`` falls.
+From then on, every access that it has taken and not yet answered is answered with SLVERR (read data zero),
+whether or not the register file had already performed it, because the reset clears the register file in any
+case. An access answered within those two cycles keeps the response it had before the reset. When the reset
+ends, the engine enters INIT and clears the band. The slave becomes ready at the first ``lite_clk`` edge after
+the end of the reset, and takes an access from the second such edge.
 
-``lite_rst_n`` alone resets only the slave. The engine goes on, and ``irq`` keeps its value. An access that
-the slave had taken is dropped without a response. If it had already reached the register file, a write there
+``lite_rst_n`` alone resets only the slave. The engine goes on, and ``irq`` keeps its value. The slave's
+ready and valid outputs fall at once, and the master must hold its valid inputs low while ``lite_rst_n`` is
+asserted, as AXI requires. An access that the slave had taken is dropped without a response. If it had already reached the register file, a write there
 takes effect. The slave becomes ready at the first ``lite_clk`` edge after its reset ends, and takes an access
 from the second.
 

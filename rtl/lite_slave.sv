@@ -1,8 +1,8 @@
 // AXI4-Lite slave in the lite_clk domain. It raises its ready outputs for one cycle once a write has both
 // address and data, or a read its address, and passes the access to the register file by flipping req_toggle.
-// The response is taken when ack_toggle matches again, or made up as SLVERR while the core is in reset. What the
-// core domain reads, and the state that decides it, is cleared only from the synchronized resets of both domains,
-// so that neither reset can show the core a false request.
+// Once ack_toggle matches again, the slave waits one more cycle and answers OKAY only if the core is still out of
+// reset, and it answers SLVERR at once while the core is in reset. What the core domain reads, and the state
+// that decides it, is cleared only from the synchronized resets of both domains.
 module lite_slave (
   input  logic        lite_clk,
   input  logic        lite_arst_n,
@@ -40,6 +40,7 @@ module lite_slave (
   logic        offer_write;
   logic        offer_read;
   logic        waiting;
+  logic        checking;
   logic        answering_write;
   logic        answering_read;
   logic        idle;
@@ -61,7 +62,7 @@ module lite_slave (
   logic        rresp_error;
 
   // access selection
-  assign idle = ~(offer_write | offer_read | waiting | answering_write | answering_read);
+  assign idle = ~(offer_write | offer_read | waiting | checking | answering_write | answering_read);
   assign write_waiting = s_axil_awvalid & s_axil_wvalid;
   assign write_taken = offer_write & write_waiting;
   assign read_taken = offer_read & s_axil_arvalid;
@@ -70,7 +71,11 @@ module lite_slave (
   // An access taken while the core is in reset never reaches the register file and is answered at once.
   assign link_up = lite_srst_n & core_srst_n;
   assign acked = req_toggle == ack_toggle;
-  assign complete = waiting & (acked | ~core_srst_n);
+
+  // The register file performs an access at the clk edge before the slave sees the acknowledge, and rst_n
+  // reaches core_srst_n within two clk edges. We answer from core_srst_n one lite_clk cycle after the
+  // acknowledge, so an access performed while the register file was already in reset is answered SLVERR.
+  assign complete = checking | (waiting & ~core_srst_n);
   assign refuse = taken & ~core_srst_n;
   assign finish_write = (complete & req_write) | (refuse & write_taken);
   assign finish_read = (complete & ~req_write) | (refuse & read_taken);
@@ -81,15 +86,40 @@ module lite_slave (
   assign answering_read_next = lite_srst_n & (finish_read | (answering_read & ~s_axil_rready));
 
   // handshake state
+  logic offer_write_next;
+  logic offer_read_next;
+
+  assign offer_write_next = lite_srst_n & idle & core_srst_n & write_waiting;
+  assign offer_read_next = lite_srst_n & idle & core_srst_n & s_axil_arvalid & ~write_waiting;
+
   always_ff @(posedge lite_clk) begin
     if (!lite_srst_n) begin
       offer_write <= 1'b0;
       offer_read <= 1'b0;
       waiting <= 1'b0;
+      checking <= 1'b0;
     end else begin
-      offer_write <= idle & core_srst_n & write_waiting;
-      offer_read <= idle & core_srst_n & s_axil_arvalid & ~write_waiting;
+      offer_write <= offer_write_next;
+      offer_read <= offer_read_next;
       waiting <= core_srst_n & (taken | (waiting & ~acked));
+      checking <= core_srst_n & waiting & acked;
+    end
+  end
+
+  // ready outputs
+  // Copies of the offer flags drive the ports, so that they drop at once on lite_rst_n and the bus takes
+  // nothing while the slave is in reset. The flags themselves feed the request to the core and therefore
+  // change only on clock edges.
+  logic ready_write;
+  logic ready_read;
+
+  always_ff @(posedge lite_clk or negedge lite_arst_n) begin
+    if (!lite_arst_n) begin
+      ready_write <= 1'b0;
+      ready_read <= 1'b0;
+    end else begin
+      ready_write <= offer_write_next;
+      ready_read <= offer_read_next;
     end
   end
 
@@ -140,9 +170,9 @@ module lite_slave (
     end
   end
 
-  assign s_axil_awready = offer_write;
-  assign s_axil_wready = offer_write;
-  assign s_axil_arready = offer_read;
+  assign s_axil_awready = ready_write;
+  assign s_axil_wready = ready_write;
+  assign s_axil_arready = ready_read;
   assign s_axil_bresp = {bresp_error, 1'b0};
   assign s_axil_rresp = {rresp_error, 1'b0};
 

@@ -101,7 +101,21 @@ module regfile (
   assign pending = link_up & (req_toggle ^ ack_toggle);
   assign write = pending & req_write;
   assign word = req_addr;
-  assign engine_idle = engine_state[0];
+
+  // engine state
+  // A local copy keeps the wire from the band controller out of the wide configuration write enables. It
+  // lags by one cycle, far less than the time between two register accesses.
+  logic [4:0] state_seen;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state_seen <= 5'b01000;
+    end else begin
+      state_seen <= engine_state;
+    end
+  end
+
+  assign engine_idle = state_seen[0];
 
   // address decode
   assign hit_id = word == 10'h000;
@@ -131,7 +145,7 @@ module regfile (
     end
     case (word)
       10'h000: read_value = ID_VALUE;
-      10'h002: read_value = {25'h0, saturated, retiring, engine_state};
+      10'h002: read_value = {25'h0, saturated, retiring, state_seen};
       10'h003: read_value = {28'h0, irq_status};
       10'h004: read_value = {28'h0, irq_enable};
       10'h005: read_value = {27'h0, shift};
@@ -238,7 +252,7 @@ module regfile (
       stop_pulse <= 1'b0;
     end else begin
       start_pulse <= write & hit_ctrl & req_wstrb[0] & req_wdata[0] & engine_idle;
-      stop_pulse <= write & hit_ctrl & req_wstrb[0] & req_wdata[1] & (engine_state[1] | engine_state[4]);
+      stop_pulse <= write & hit_ctrl & req_wstrb[0] & req_wdata[1] & (state_seen[1] | state_seen[4]);
     end
   end
 
