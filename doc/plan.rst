@@ -183,6 +183,41 @@ columns, which pick up the macros' vertical Metal4 supply pins, Metal5 straps at
 spine, and vertical TopMetal1 straps over the whole die, which are also the block's supply pins. TopMetal2 is
 left to the chip, whose straps feed ours where they cross. The static drop limit is 3% on each rail.
 
+Size
+----
+
+The first synthesis counted cells per unit at eight lanes, and the lane count was then set to the value, among
+those for which the cycle model meets the grant figure and the line budget (6, 7 and 8), that comes nearest the
+planned 33,000 cells. Each lane with its eight queues costs about 2,900 cells, so ``LANES`` is 6. At six lanes
+queues of depth 2 give 0.85 grants per lane in the model and on the RTL, so ``VOQ_DEPTH`` is 2. The choice is
+recorded in the run records.
+
+The synthesized design (run 2, 2026-12-20) has 52,100 cells and 12,318 flip-flops, buffers and ties aside:
+
+====================================== ======= ========== ===========
+Unit                                   Cells   Flip-flops Plan cells
+====================================== ======= ========== ===========
+banks (8)                              11,312  2,704      5,000
+request queues (6 lanes of 8)          9,354   3,552      4,500 to 9,000
+ray lanes (6)                          7,950   1,080      3,600
+ray dispatch, divider, intercept       6,394   1,125      2,000
+register file, slave, counters         6,537   1,770      3,500
+ramp filter                            4,508   842        2,500
+retirement                             2,991   680        2,500
+crossbar and scheduler                 2,270   362        4,000
+ingress, band control, resets, glue    784     203        500
+total                                  52,100  12,318     31,000 to 37,000
+====================================== ======= ========== ===========
+
+The flip-flop count lies inside the plan's range, and the cells per flip-flop above it. The kit has no enable
+flip-flop, so every register with an enable carries a multiplexer, and the banks' exact forwarding needs
+registered copies of the value and address at every pipeline stage. The planned size is therefore corrected to
+about 52,000 cells rather than the design cut to fit it.
+
+Cell area with every flip-flop counted as a scan flip-flop is 1.28 mm2, against the plan's 0.87 to 1.17 mm2, and
+with 2.11 mm2 of SRAM a core of 3,346.6 x 2,207.5 um gives 46% utilization. The die adds a 30 um margin on every
+side for the core ring, 3,407.0 x 2,271.4 um.
+
 Throughput
 ----------
 
