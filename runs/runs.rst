@@ -10,4 +10,6 @@ Run Date       RTL and flow              Stage     WNS ns  TNS ns    Hold ns  Ov
 === ========== ========================= ========= ======= ========= ======== ===== ====== =====================
 1   2026-12-20 LANES 6, VOQ_DEPTH 2,     placement -2.703  -86.6     -0.309   n/a   n/a    1,326,573 (47%)
                ABC default script
+2   2026-12-20 timing fixes in dispatch, placement -0.015  -0.015    -0.334   n/a   n/a    1,356,464 (47%)
+               bank and register file
 === ========== ========================= ========= ======= ========= ======== ===== ====== =====================
