@@ -6,7 +6,7 @@ filters each detector view with a 32-tap ramp filter, steps every filtered sampl
 iSLIP-scheduled 8 x 8 crossbar. One slice leaves on a 128-bit stream per belt line. It is one flat hard macro
 in IHP SG13G2 at 100 MHz, with eight `RM_IHPSG13_2P_1024x32_c2_bm_bist` macros.
 
-![Placed design](runs/place_run1.png)
+![Placed design](runs/place_run2.png)
 
 ## Targets and results
 
@@ -14,14 +14,16 @@ The design is not signed off. Each figure names the run that gave it; the runs a
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock | 100 MHz at slow, 1.08 V, 125 C | placement WNS -2.70 ns (ideal clocks) | run 1 (`runs/place_run1.rst`) |
-| Grants per lane while lanes hold requests | at least 0.8 | 0.853 | bench `test=workload`, 2026-12-19 23:56 |
-| Line cycles | 11,000 x 8 / LANES = 14,667 at 6 lanes | 12,264 | bench `test=workload`, 2026-12-19 23:56 |
-| Grant-to-write latency | at most 7 cycles | 6 (by design) | plan |
-| Cells | planned 33,000 | 51,459 (11,860 flip-flops) | run 1 synthesis |
-| Utilization at floorplan | 46% | 45.9% | run 1 |
-| Outline | 3:2, long edge south | die 3,386.9 x 2,257.9 um | run 1 |
-| Macro area | at least 2,113,000 um2 | 2,113,338 um2 | run 1 |
+| Clock | 100 MHz at slow, 1.08 V, 125 C | placement WNS -0.015 ns, TNS -0.015 ns (ideal clocks) | run 2 (`runs/place_run2.rst`) |
+| Grants per lane while lanes hold requests | at least 0.8 | 0.856 | bench `test=workload`, 2026-12-20 01:30 |
+| Line cycles | 11,000 x 8 / LANES = 14,667 at 6 lanes | 12,256 | bench `test=workload`, 2026-12-20 01:30 |
+| Grant-to-write latency | at most 7 cycles | 6 | `make measure` on run 1's placed database |
+| Cells | planned 33,000 | 52,100 (12,318 flip-flops) | run 2 synthesis |
+| Utilization at floorplan | 46% | 45.95% | run 2 |
+| Outline | 3:2, long edge south | die 3,407.0 x 2,271.4 um | run 2 |
+| Macro area | at least 2,113,000 um2 | 2,113,338 um2 | run 2 |
+| Static IR drop | 3% per rail | not measured yet | |
+| Setup and hold with parasitics, every corner | no negative slack | not measured yet | |
 
 ## What is closed and what is open
 
