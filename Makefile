@@ -1,12 +1,14 @@
-# Backprojector build: make synth, floorplan, pdn, place
+# Backprojector build: make synth, floorplan, pdn, place, cts, route, eco, final, gds, views, signoff
 
 THREADS ?= 8
 PYTHON ?= python3
+PYTHON_EXE ?= $(PYTHON)
 DESIGN_JSON ?= design.json
 OPENROAD ?= openroad
 YOSYS ?= yosys
 
 FLOW := build/flow
+PARASITICS := $(FLOW)/parasitics
 LOGS := $(FLOW)/logs
 STAMPS := $(FLOW)/stamps
 RTL_FILES := $(shell $(PYTHON) flow/rtl_files.py $(DESIGN_JSON))
@@ -17,7 +19,7 @@ export QT_QPA_PLATFORM := offscreen
 export THREADS PYTHON RTL_FILES
 
 .DELETE_ON_ERROR:
-.PHONY: all synth floorplan pdn place check-place check-floorplan check-floorplan-selftest signoff-early clean FORCE
+.PHONY: all synth floorplan pdn place cts grt route eco final gds views signoff check-place check-floorplan check-floorplan-selftest signoff-early clean FORCE
 .PHONY: ci test test-model test-bench model
 all: place
 
@@ -29,6 +31,12 @@ SYNTH_INPUTS := $(RTL_FILES) $(wildcard $(DESIGN_JSON)) $(SETTINGS) flow/synth.t
 FLOORPLAN_INPUTS := $(FLOW)/1_synth.v $(OPEN) flow/floorplan.tcl
 PDN_INPUTS := $(FLOW)/2_floorplan.odb $(OPEN) flow/pdn.tcl
 PLACE_INPUTS := $(FLOW)/3_pdn.odb $(OPEN) $(SDC) flow/place.tcl flow/scan_chains.tcl flow/clock_source.tcl
+LOAD := $(OPEN) $(SDC) flow/load.tcl flow/report.tcl
+CTS_INPUTS := $(FLOW)/4_place.odb $(OPEN) $(SDC) flow/report.tcl flow/cts.tcl
+GRT_INPUTS := $(FLOW)/5_cts.odb $(LOAD) flow/routing.tcl flow/grt.tcl
+ROUTE_INPUTS := $(FLOW)/6_grt.odb $(LOAD) flow/routing.tcl flow/drt.tcl
+ECO_INPUTS := $(FLOW)/7_route.odb $(PARASITICS)/7_route_slow.spef $(LOAD) flow/routing.tcl flow/eco.tcl
+FINAL_INPUTS := $(FLOW)/8_eco.odb $(OPEN) flow/finish.tcl
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage
 # reruns on new content and never on a new date alone.
@@ -40,11 +48,25 @@ $(STAMPS)/%.sha256: FORCE
 $(STAMPS)/floorplan.sha256: $(FLOW)/1_synth.v
 $(STAMPS)/pdn.sha256: $(FLOW)/2_floorplan.odb
 $(STAMPS)/place.sha256: $(FLOW)/3_pdn.odb
+$(STAMPS)/cts.sha256: $(FLOW)/4_place.odb
+$(STAMPS)/grt.sha256: $(FLOW)/5_cts.odb
+$(STAMPS)/route.sha256: $(FLOW)/6_grt.odb
+$(STAMPS)/extract_7_route.sha256: $(FLOW)/7_route.odb
+$(STAMPS)/eco.sha256: $(FLOW)/7_route.odb $(PARASITICS)/7_route_slow.spef
+$(STAMPS)/final.sha256: $(FLOW)/8_eco.odb
+$(STAMPS)/extract_9_final.sha256: $(FLOW)/9_final.odb
 
 INPUTS_synth = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_pdn = $(PDN_INPUTS)
 INPUTS_place = $(PLACE_INPUTS)
+INPUTS_cts = $(CTS_INPUTS)
+INPUTS_grt = $(GRT_INPUTS)
+INPUTS_route = $(ROUTE_INPUTS)
+INPUTS_extract_7_route = $(FLOW)/7_route.odb $(SETTINGS) flow/extract.tcl
+INPUTS_eco = $(ECO_INPUTS)
+INPUTS_final = $(FINAL_INPUTS)
+INPUTS_extract_9_final = $(FLOW)/9_final.odb $(SETTINGS) flow/extract.tcl
 
 # Stages
 synth: $(FLOW)/1_synth.v
@@ -63,6 +85,54 @@ $(FLOW)/3_pdn.odb: $(STAMPS)/pdn.sha256
 place: $(FLOW)/4_place.odb
 $(FLOW)/4_place.odb: $(STAMPS)/place.sha256
 	$(call openroad,place,4_place)
+
+cts: $(FLOW)/5_cts.odb
+$(FLOW)/5_cts.odb: $(STAMPS)/cts.sha256
+	$(call openroad,cts,5_cts)
+
+grt: $(FLOW)/6_grt.odb
+$(FLOW)/6_grt.odb: $(STAMPS)/grt.sha256
+	$(call openroad,grt,6_grt)
+
+route: $(FLOW)/7_route.odb
+$(FLOW)/7_route.odb: $(STAMPS)/route.sha256
+	$(call openroad,drt,7_route)
+
+# Extracted parasitics of a routed checkpoint at the slow and fast corners
+$(PARASITICS)/%_slow.spef: $(STAMPS)/extract_%.sha256
+	@mkdir -p $(LOGS) $(PARASITICS)
+	CHECKPOINT=$* $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/extract.tcl \
+	  > $(LOGS)/extract_$*.log 2>&1 || (tail -20 $(LOGS)/extract_$*.log; exit 1)
+
+eco: $(FLOW)/8_eco.odb
+$(FLOW)/8_eco.odb: $(STAMPS)/eco.sha256
+	$(call openroad,eco,8_eco)
+
+final: $(FLOW)/9_final.odb
+$(FLOW)/9_final.odb: $(STAMPS)/final.sha256
+	$(call openroad,finish,9_final)
+
+gds: $(FLOW)/9_final.gds
+$(FLOW)/9_final.gds: $(FLOW)/9_final.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FLOW)/9_final.def $@ > $(LOGS)/9_gds.log 2>&1 || (tail -20 $(LOGS)/9_gds.log; exit 1)
+
+# Hand-off views; each timing model is written in a session with its corner alone
+VIEWS := build/views
+VIEW_INPUTS := $(FLOW)/9_final.odb $(PARASITICS)/9_final_slow.spef $(SETTINGS) flow/views.tcl
+views: $(VIEWS)/backprojector.gds $(VIEWS)/backprojector.spef $(VIEWS)/backprojector_slow.lib $(VIEWS)/backprojector_fast.lib
+$(VIEWS)/backprojector.sdc: $(VIEW_INPUTS) flow/constraints/func.sdc flow/constraints/block.sdc
+	@mkdir -p $(VIEWS)
+	VIEW=design $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $(LOGS)/views_design.log 2>&1 \
+	  || (tail -20 $(LOGS)/views_design.log; exit 1)
+$(VIEWS)/backprojector_%.lib: $(VIEWS)/backprojector.sdc
+	VIEW=$* $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
+	  || (tail -20 $(LOGS)/views_$*.log; exit 1)
+$(VIEWS)/backprojector.spef: $(PARASITICS)/9_final_slow.spef
+	@mkdir -p $(VIEWS)
+	cp $< $@
+$(VIEWS)/backprojector.gds: $(FLOW)/9_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 define openroad
 	@mkdir -p $(LOGS) $(FLOW)/reports
@@ -108,6 +178,7 @@ test-bench:
 test: test-model test-bench
 
 include model/murphi/model.mk
+include scripts/checks.mk
 
 # Continuous integration: the tests, the flow through placement and its checks
 ci: test check-floorplan-selftest place check-place check-floorplan signoff-early
@@ -116,5 +187,10 @@ ci: test check-floorplan-selftest place check-place check-floorplan signoff-earl
 signoff-early: $(FLOW)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.odb --out $(SIGNOFF_OUT)/early
 
+# Whole sign-off run on the final database; it takes hours
+signoff: views
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+
 clean:
-	rm -rf $(FLOW)/*.v $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.json $(FLOW)/*.constr $(FLOW)/logs $(FLOW)/reports $(STAMPS)
+	rm -rf $(FLOW)/*.v $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.gds $(FLOW)/*.json $(FLOW)/*.constr $(FLOW)/logs \
+	  $(FLOW)/reports $(PARASITICS) $(STAMPS) $(VIEWS)

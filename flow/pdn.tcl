@@ -17,14 +17,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths 5.0 -spacings 2.0 -core_offsets 4.5
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
-# Metal5 runs along the rails, so each Metal5 strap lies on a rail of its own net, and the pitch is an
-# even number of rows to keep VDD on VDD rails. Without the Metal1-Metal5 connection pdngen leaves the
-# rails beside each strap unconnected (PDN-0179).
-add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing 1.78 -pitch 105.84 -offset 48.14 \
+# Each Metal5 strap lies midway between two rails, 0.67 um clear of both, and joins TopMetal1 only. A strap
+# laid on a rail and joined to it took a Via1-Via4 stack along its whole length, a wall across every
+# vertical track on Metal2 and Metal4 that global routing could not cross. The pitch is an even number of
+# rows, so each strap keeps the same neighbours.
+add_pdn_stripe -grid core -layer Metal5 -width 2.0 -spacing 1.78 -pitch 105.84 -offset 51.03 \
   -starts_with POWER -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -spacing 3.0 -pitch 60.0 -offset 20.0 -extend_to_boundary
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
-add_pdn_connect -grid core -layers {Metal1 Metal5}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # SRAM grid

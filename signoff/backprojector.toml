@@ -5,8 +5,8 @@ patience = 4
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/4_place.odb"
-gds = "build/flow/6_final.gds"
+odb = "build/flow/9_final.odb"
+gds = "build/flow/9_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

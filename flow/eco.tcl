@@ -1,0 +1,81 @@
+# ECO round on the routed database: repair against extracted parasitics, then incremental routing
+source flow/open.tcl
+read_db $build_dir/7_route.odb
+source flow/rc.tcl
+source flow/routing.tcl
+foreach scene {slow fast} {
+  read_spef -corner $scene $build_dir/parasitics/7_route_$scene.spef
+}
+set ::clock_tree_built 1
+read_sdc flow/constraints/flow.sdc
+set_dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2}
+source flow/report.tcl
+report_stage 8_eco_before
+
+set block [ord::get_db_block]
+
+# Violations left after routing
+set misses [expr {([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0)}]
+foreach check {max_slew max_capacitance max_fanout} {
+  incr misses [sta::${check}_violation_count]
+}
+if {!$misses} {
+  puts "ECO: nothing to repair"
+  write_db $build_dir/8_eco.odb
+  exit
+}
+
+# Unchanged cells stay where they are
+# Only new and resized cells may move in legalization. Pin swapping and buffer removal would change the
+# nets of cells that keep their place and size, so repair leaves them out.
+set before {}
+set locked {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+
+global_route -start_incremental
+repair_design -match_cell_footprint
+repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
+  -match_cell_footprint -verbose
+repair_timing -hold -hold_margin 0.04 -skip_pin_swap -skip_buffer_removal -match_cell_footprint -verbose
+detailed_placement
+foreach inst $locked {
+  if {![catch {$inst getName}]} { $inst setPlacementStatus PLACED }
+}
+
+# Wires of every net whose pins changed or moved go, and those nets are routed again.
+set changed {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set changed [$net getName] $net
+  }
+}
+dict for {name net} $changed {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "ECO: [dict size $changed] nets to route again"
+global_route -end_incremental -congestion_report_file $report_dir/8_eco_congestion.rpt
+
+set route_args [list -output_drc $report_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1 \
+  -bottom_routing_layer Metal2 -top_routing_layer Metal5]
+detailed_route {*}$route_args
+set round 0
+while {[check_antennas] && $round < 3} {
+  repair_antennas sg13g2_antennanp -ratio_margin 10
+  global_connect
+  detailed_route {*}$route_args
+  incr round
+}
+global_connect
+
+write_db $build_dir/8_eco.odb

@@ -1,0 +1,36 @@
+# Global routing, repair on routed estimates, antenna repair
+set checkpoint 5_cts.odb
+source flow/load.tcl
+source flow/report.tcl
+
+# Routing layers and resources
+source flow/routing.tcl
+
+# Global route
+global_route -congestion_iterations 50 -congestion_report_file $report_dir/6_grt_congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage 6_grt_before_repair
+
+# Repair on global-route parasitics
+repair_design -match_cell_footprint
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
+repair_timing -hold -hold_margin 0.08 -match_cell_footprint -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair_timing.rpt
+
+# Antennas
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+check_placement -verbose
+check_antennas -report_file $report_dir/6_grt_antennas.txt
+global_connect
+
+write_db $build_dir/6_grt.odb
+
+estimate_parasitics -global_routing
+report_stage 6_grt
