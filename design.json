@@ -57,7 +57,10 @@
       "tb"
     ],
     "data": [
-      "tests/cases/workload_geometry.txt"
+      "tests/cases/workload_geometry.txt",
+      "tests/cases/model_geometry.txt",
+      "tests/cases/model_beats.txt",
+      "tests/cases/model_slices.txt"
     ],
     "seconds": 40,
     "plusargs": [
@@ -69,7 +72,8 @@
       "+test=framing",
       "+test=control",
       "+test=reset_core",
-      "+test=reset_lite"
+      "+test=reset_lite",
+      "+test=model"
     ]
   },
   "spec": "doc/interface.rst",
