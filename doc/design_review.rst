@@ -23,7 +23,7 @@ by their plusargs (``test=NAME``).
      - serious
      - Geometry per view is a source point and a two-leg arm. Dispatch decides steepness per ray and computes
        slope and start with one division and one multiply.
-     - ``test=geometry``; reference model tests
+     - ``test=geometry``, ``test=model``; reference model tests
    * - R2
      - Along a ray of slope -1, x + y is constant and the ray uses two banks. Eight channels half a voxel apart
        load five banks, which caps grants at 0.625 per lane and costs about 350 cycles a line.
@@ -104,7 +104,7 @@ by their plusargs (``test=NAME``).
      - serious
      - Retirement starts only when every tag 1 ray has been dispatched and no lane, queue, crossbar register or
        bank pipeline holds an update for the half.
-     - Murphi band model (weakened rule gives a counterexample); ``test=workload``
+     - Murphi band model (the weakened rule gives a counterexample); ``test=workload``, ``test=stalls``
    * - S4
      - The skew between the ``clk`` and ``lite_clk`` pins was bounded nowhere. A 0.3 ns late ``lite_clk`` breaks
        hold on the crossing paths while both the chip and the block sign off clean.
@@ -112,3 +112,16 @@ by their plusargs (``test=NAME``).
      - The skew is bounded at 0.1 ns at the macro pins. The block adds it to the uncertainty of the paths
        between the clocks, and the integration notes ask the chip to check it.
      - Constraints (inter-clock uncertainty); sign-off timing
+   * - S5
+     - The retirement start rule put no order between the halves. With one update of slice n - 1 held in a
+       queue while the other lanes ran through the next views, the other half drained first and slice n
+       retired before slice n - 1 (Murphi band model).
+     - moderate
+     - The halves retire strictly in turn, half 1 first after a start or a recovery.
+     - Murphi band model (``RETIRE_IN_TURN`` off gives the counterexample); ``test=stalls`` checks belt order
+   * - S6
+     - A ray that gives no update was let through while its half was still retiring, so dispatch could run a
+       line ahead of a stalled retirement and end a tag 1 view on a retiring half (Murphi band model).
+     - moderate
+     - Dispatch holds every ray aimed at a half that is not writable, including one that gives no update.
+     - Murphi band model (``SKIP_HELD`` off); ``test=stalls`` with every ray skipped
