@@ -347,8 +347,10 @@ second rising edge of its clock after the release, when the synchronizer output 
 register file and the counters. ``s_axis_tready`` and ``m_axis_tvalid`` go low at once. A slice that was leaving
 on ``m_axis`` is cut off without ``tlast``. While the core is in reset, the slave holds ``s_axil_awready``,
 ``s_axil_wready`` and ``s_axil_arready`` low. The slave learns of the reset through the core's synchronizer,
-so its ready outputs fall, and it starts to refuse accesses, at most two ``clk`` cycles after ``rst_n`` falls.
-From then on, every access that it has taken and not yet answered is answered with SLVERR (read data zero),
+and it refuses every access taken more than two ``clk`` cycles after ``rst_n`` falls. Its ready outputs change
+only on ``lite_clk`` edges, so they fall at most four ``clk`` cycles after ``rst_n`` falls, and an access taken
+in between is refused. From two ``clk`` cycles after the fall on, every access that the slave has taken and not
+yet answered is answered with SLVERR (read data zero),
 whether or not the register file had already performed it, because the reset clears the register file in any
 case. An access answered within those two cycles keeps the response it had before the reset. When the reset
 ends, the engine enters INIT and clears the band. The slave becomes ready at the first ``lite_clk`` edge after
