@@ -96,36 +96,22 @@ module backprojector_tb;
     end
   end
 
-  // edge counts
+  // Edges since each reset was released, and clk edges since rst_n fell
   longint cycle = 0;
   longint lite_cycle = 0;
-  int core_low_edges = 0;
   int core_high_edges = 0;
-  int lite_low_edges = 0;
   int lite_high_edges = 0;
+  int core_edges_in_reset = 0;
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
-    if (!rst_n) begin
-      core_low_edges <= core_low_edges + 1;
-      core_high_edges <= 0;
-    end
-    else begin
-      core_high_edges <= core_high_edges + 1;
-      core_low_edges <= 0;
-    end
+    core_high_edges <= rst_n ? core_high_edges + 1 : 0;
+    core_edges_in_reset <= rst_n ? 0 : core_edges_in_reset + 1;
   end
 
   always @(posedge lite_clk) begin
     lite_cycle <= lite_cycle + 1;
-    if (!lite_rst_n) begin
-      lite_low_edges <= lite_low_edges + 1;
-      lite_high_edges <= 0;
-    end
-    else begin
-      lite_high_edges <= lite_high_edges + 1;
-      lite_low_edges <= 0;
-    end
+    lite_high_edges <= lite_rst_n ? lite_high_edges + 1 : 0;
   end
 
   // errors and the end of a run
@@ -160,6 +146,16 @@ module backprojector_tb;
     end
   end
 
+  // interrupt events waiting for irq, as the cycle by which it must be seen high
+  longint irq_deadlines [$];
+  int irq_writes_open = 0;
+  longint irq_write_busy_cycle = -100;
+  logic [3:0] irq_enable_shadow = '0;
+
+  function automatic void irq_event(int bit_index);
+    if (irq_enable_shadow[bit_index]) irq_deadlines.push_back(cycle + 5);
+  endfunction
+
   // Own generator (xorshift32), so that the data are the same in every simulator
   int unsigned random_state [4] = '{32'h1234_5678, 32'h9E37_79B9, 32'h7F4A_7C15, 32'h2545_F491};
   localparam int DATA_RANDOM = 0;
@@ -192,47 +188,96 @@ module backprojector_tb;
   bit write_data_seen = 1'b0;
   longint write_taken_edge = 0;
   longint read_taken_edge = 0;
-  longint write_response_edge = 0;
-  longint address_accept_edge = 0;
 
-  // lite_clk edge at which the slave may take a transfer again
-  function automatic bit lite_blocked();
-    return !lite_rst_n || lite_high_edges <= 1;
+  bit access_cut = 1'b0;
+  bit access_refused = 1'b0;
+  bit taken_in_core_reset = 1'b0;
+  bit port_was_blocked = 1'b1;
+  int first_edge_checks = 0;
+
+  // clk edge count at the last fall of rst_n and at the rise of each response
+  longint core_reset_fall_cycle = 0;
+  longint write_response_rise_cycle = 0;
+  longint read_response_rise_cycle = 0;
+  bit write_response_was_valid = 1'b0;
+  bit read_response_was_valid = 1'b0;
+
+  // A reset ends at the second edge of its own clock after the release. The slave becomes ready at the first
+  // lite_clk edge after the end of rst_n and after the end of lite_rst_n, and takes an access from the next
+  // one, so the earliest transfer is at clk edge 5 or 6 after rst_n and at lite_clk edge 4 after lite_rst_n.
+  // The slave learns of rst_n through the core's synchronizer and moves its ready outputs only on lite_clk
+  // edges, so they may stay high up to clk edge four after rst_n falls. An access taken at edge three or four
+  // is refused.
+  function automatic bit port_blocked();
+    if (!lite_rst_n || lite_high_edges < 3) return 1'b1;
+    if (!rst_n) return core_edges_in_reset >= 4;
+    return core_high_edges < 4;
   endfunction
 
-  // A core reset reaches the slave through a synchronizer, so the first edges after rst_n falls are not judged
-  function automatic bit core_blocked();
-    return (!rst_n && core_low_edges >= 3) || (rst_n && core_high_edges <= 1);
+  function automatic string reset_edges();
+    string core_edge;
+    if (rst_n) core_edge = $sformatf("clk edge %0d after rst_n rose", core_high_edges + 1);
+    else core_edge = $sformatf("clk edge %0d after rst_n fell", core_edges_in_reset + 1);
+    return {$sformatf("rst_n %0d, lite_rst_n %0d, ", rst_n, lite_rst_n),
+            $sformatf("next lite_clk edge is %s and lite_clk edge %0d after lite_rst_n", core_edge,
+                      lite_high_edges + 1)};
+  endfunction
+
+  // A response that rises later than two clk cycles after rst_n fell on its access must be SLVERR with zero
+  // data. One that rose earlier may keep its answer from before the reset.
+  function automatic bit response_after_cut_window(longint rise_cycle, longint fall_cycle);
+    return rise_cycle > fall_cycle + 2;
   endfunction
 
   // The port is observed at the clk falling edge just before each lite_clk rising edge. At the rising edge
   // itself, the simulator may already show what the master tasks drive for the next cycle.
   always @(negedge clk) begin
+    if (s_axil_bvalid && !write_response_was_valid) write_response_rise_cycle = cycle;
+    if (s_axil_rvalid && !read_response_was_valid) read_response_rise_cycle = cycle;
+    write_response_was_valid = s_axil_bvalid;
+    read_response_was_valid = s_axil_rvalid;
+
     if (monitors_on && !lite_clk) begin
       bit address_fire;
       bit data_fire;
       bit read_fire;
       bit write_response_fire;
       bit read_response_fire;
+      bit blocked;
+      bit late;
       int taken;
       address_fire = s_axil_awvalid && s_axil_awready;
       data_fire = s_axil_wvalid && s_axil_wready;
       read_fire = s_axil_arvalid && s_axil_arready;
       write_response_fire = s_axil_bvalid && s_axil_bready;
       read_response_fire = s_axil_rvalid && s_axil_rready;
+      blocked = port_blocked();
 
-      // no transfer while the slave or the core is in reset
-      if ((address_fire || data_fire || read_fire) && lite_blocked()) begin
-        error("register port took a transfer while lite_rst_n held the slave in reset");
+      // ready low while either side is in reset, and an offered access taken at the first edge allowed
+      if (blocked && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
+        error($sformatf("register port ready (aw %0d w %0d ar %0d) before a reset allows it (%s)", s_axil_awready,
+                        s_axil_wready, s_axil_arready, reset_edges()));
       end
-      if ((address_fire || data_fire || read_fire) && core_blocked()) begin
-        error("register port took a transfer while the core was in reset");
+      if (!blocked && port_was_blocked) begin
+        if (s_axil_awvalid && s_axil_wvalid) begin
+          first_edge_checks++;
+          if (!address_fire || !data_fire) begin
+            error({"write offered when the slave left reset was not taken at the first edge allowed (", reset_edges(),
+                   ")"});
+          end
+          if (read_fire) error("read taken together with a waiting write when the slave left reset");
+        end
+        else if (s_axil_arvalid) begin
+          first_edge_checks++;
+          if (!read_fire) begin
+            error({"read offered when the slave left reset was not taken at the first edge allowed (", reset_edges(),
+                   ")"});
+          end
+        end
       end
-      if ((address_fire || read_fire) && !lite_rst_n) begin
-        // nothing more to book for an access that the reset drops
-      end
+      port_was_blocked = blocked;
 
-      // responses
+      // responses to accesses cut by rst_n
       if (write_response_fire) begin
         if (write_responses_wanted == 0) begin
           error("write response with no write outstanding");
@@ -241,7 +286,13 @@ module backprojector_tb;
           write_responses_wanted--;
           write_responses.push_back(s_axil_bresp);
         end
-        write_response_edge = lite_cycle;
+        late = access_refused || response_after_cut_window(write_response_rise_cycle, core_reset_fall_cycle);
+        if (access_cut && s_axil_bresp != SLVERR && (late || s_axil_bresp != OKAY)) begin
+          error($sformatf("write cut by rst_n answered %0d, response rose at clk edge %0d after the fall",
+                          s_axil_bresp, write_response_rise_cycle - core_reset_fall_cycle));
+        end
+        access_cut = 1'b0;
+        access_refused = 1'b0;
         accesses_open--;
       end
       if (read_response_fire) begin
@@ -252,16 +303,20 @@ module backprojector_tb;
           read_responses_wanted--;
           read_responses.push_back({s_axil_rresp, s_axil_rdata});
         end
+        late = access_refused || response_after_cut_window(read_response_rise_cycle, core_reset_fall_cycle);
+        if (access_cut && !(s_axil_rresp == SLVERR && s_axil_rdata == 0) && (late || s_axil_rresp != OKAY)) begin
+          error($sformatf("read cut by rst_n answered %0d with 0x%08h, response rose at clk edge %0d after the fall",
+                          s_axil_rresp, s_axil_rdata, read_response_rise_cycle - core_reset_fall_cycle));
+        end
+        access_cut = 1'b0;
+        access_refused = 1'b0;
         accesses_open--;
       end
       if (accesses_open < 0) accesses_open = 0;
 
       // one access at a time, a write once both halves have arrived
       taken = 0;
-      if (address_fire) begin
-        write_address_seen = 1'b1;
-        address_accept_edge = lite_cycle;
-      end
+      if (address_fire) write_address_seen = 1'b1;
       if (data_fire) write_data_seen = 1'b1;
       if (write_address_seen && write_data_seen) begin
         write_address_seen = 1'b0;
@@ -279,13 +334,26 @@ module backprojector_tb;
       if (taken > 1) begin
         error("register port took a read and a write at one edge");
       end
-      accesses_open += taken;
+      if (taken > 0) taken_in_core_reset = !rst_n;
+      if (taken > 0 && !rst_n) access_cut = 1'b1;
+      if (taken > 0 && !rst_n && core_edges_in_reset >= 2) access_refused = 1'b1;
+
+      // an access taken by a slave in reset has already been reported, and is not followed further
+      if (lite_rst_n) accesses_open += taken;
     end
+  end
+
+  // rst_n cuts an access that the slave took and has not answered
+  always @(negedge rst_n) begin
+    core_reset_fall_cycle = cycle;
+    if (monitors_on && accesses_open > 0) access_cut = 1'b1;
   end
 
   // A lite_rst_n drops the access in the slave without a response
   always @(negedge lite_rst_n) begin
     accesses_open = 0;
+    access_cut = 1'b0;
+    access_refused = 1'b0;
     write_address_seen = 1'b0;
     write_data_seen = 1'b0;
   end
@@ -381,7 +449,6 @@ module backprojector_tb;
   view_registers_t geometry_shadow [4];
   logic [11:0] coeff_shadow [TAPS];
   logic [4:0] shift_shadow = '0;
-  logic [3:0] irq_enable_shadow = '0;
 
   function automatic void clear_shadow();
     for (int v = 0; v < 4; v++) begin
@@ -462,6 +529,9 @@ module backprojector_tb;
       while (access_queue.size() == 0) @(posedge lite_clk);
       access = access_queue.pop_front();
       data = '0;
+      if (access.kind != READ_ACCESS && (access.address == IRQ_STATUS || access.address == IRQ_ENABLE)) begin
+        irq_writes_open++;
+      end
       case (access.kind)
         READ_ACCESS: begin
           lite_read(access.address, data, response);
@@ -480,6 +550,9 @@ module backprojector_tb;
           shadow_write(access.address, access.data, access.strobe);
         end
       endcase
+      if (access.kind != READ_ACCESS && (access.address == IRQ_STATUS || access.address == IRQ_ENABLE)) begin
+        irq_writes_open--;
+      end
       access_results.push_back({response, data});
       accesses_finished++;
     end
@@ -572,20 +645,16 @@ module backprojector_tb;
 
 
   beat_t hub_queue [$];
-  bit hub_hold = 1'b0;
   int hub_gap_percent = 0;
   longint hub_beats_taken = 0;
   longint stalled_now = 0;
   longint stalled_longest = 0;
 
-  // The hub withdraws what it offers only at the end of a run, when nothing may take it any more
-  task automatic hub_withdraw();
-    hub_hold = 1'b1;
-    hub_queue.delete();
+  // The hub drops the beats it has not yet offered. An offered beat stays until it is taken.
+  task automatic hub_drop_waiting();
     @(posedge clk);
-    s_axis_tvalid <= 1'b0;
-    @(posedge clk);
-    hub_hold = 1'b0;
+    #1;
+    while (hub_queue.size() > (s_axis_tvalid ? 1 : 0)) void'(hub_queue.pop_back());
   endtask
 
   always @(posedge clk) begin
@@ -604,8 +673,7 @@ module backprojector_tb;
     end
 
     if (!s_axis_tvalid || s_axis_tready) begin
-      if (hub_queue.size() != 0 && !hub_hold && (hub_gap_percent == 0 || random_below(HUB_RANDOM, 100) >= hub_gap_percent))
-      begin
+      if (hub_queue.size() != 0 && (hub_gap_percent == 0 || random_below(HUB_RANDOM, 100) >= hub_gap_percent)) begin
         s_axis_tvalid <= 1'b1;
         s_axis_tdata <= hub_queue[0].data;
         s_axis_tuser <= hub_queue[0].tag;
@@ -673,22 +741,22 @@ module backprojector_tb;
   slice_model down_slice;
   slice_model up_slice;
   bit down_pushed = 1'b0;
+  int sink_beat = 0;
   slice_model last_pushed_slice;
   expected_slice expected_queue [$];
+  bit must_before_push = 1'b0;
 
   // since the last start
   longint model_line_count = 0;
   longint model_updates = 0;
   bit updates_exact = 1'b1;
   longint model_framing_errors = 0;
-  longint slices_since_start = 0;
   bit must_saturate = 1'b0;
   bit may_saturate = 1'b0;
   longint line_first_cycle [$];
   longint start_cycle = 0;
   longint first_taken_cycle = -1;
   longint last_taken_cycle = 0;
-  int realign_discarded = 0;
   filter_cases_t view_cases [4];
   int lines_started_total = 0;
 
@@ -709,13 +777,11 @@ module backprojector_tb;
     model_updates = 0;
     updates_exact = 1'b1;
     model_framing_errors = 0;
-    slices_since_start = 0;
     must_saturate = 1'b0;
     may_saturate = 1'b0;
     line_first_cycle.delete();
     start_cycle = cycle;
     first_taken_cycle = -1;
-    realign_discarded = 0;
   endfunction
 
   function automatic void model_stop();
@@ -726,6 +792,13 @@ module backprojector_tb;
     else begin
       model_state = M_IDLE;
     end
+  endfunction
+
+  // A stop on its way to the engine while ingress realigns. Beats may still be discarded until it arrives,
+  // and the port may stop taking them at any time.
+  function automatic void model_stop_requested();
+    realign_strict = 1'b0;
+    if (model_state == M_REALIGN) stop_pending = 1'b1;
   endfunction
 
   function automatic void model_core_reset();
@@ -777,27 +850,41 @@ module backprojector_tb;
     model_updates += arithmetic::backproject_view(target, geometry_shadow[view], filtered);
     if (view == 1) begin
       expected_slice slice = new();
-      down_slice.expected_voxels(int'(shift_shadow), slice.voxel);
+      down_slice.expected_voxels(int'(shift_shadow), slice.low, slice.high);
       slice.label = down_slice.label;
+      slice.optional = 1'b0;
       expected_queue.push_back(slice);
       last_pushed_slice = down_slice;
+      must_before_push = must_saturate;
       book_saturation(down_slice, 1'b1);
       down_pushed = 1'b1;
-      slices_since_start++;
     end
   endfunction
 
-  function automatic void model_framing_error(string what);
+  // After an error in a tag 2 or 3 view, the slice that the line's tag 1 view completed comes out only if
+  // its rays had all been handed to lanes, which the ports do not show. It is certain once it has begun to
+  // leave.
+  function automatic void model_framing_error(string what, int view);
     model_framing_errors++;
     framing_cycle = cycle;
     recovering = 1'b1;
     updates_exact = 1'b0;
+    if (view >= 2 && down_pushed && expected_queue.size() != 0 && !(expected_queue.size() == 1 && sink_beat > 0))
+    begin
+      expected_queue[$].optional = 1'b1;
+      expected_queue[$].label = {expected_queue[$].label, ", optional"};
+      must_saturate = must_before_push;
+    end
     if (!down_pushed) book_saturation(down_slice, 1'b0);
     book_saturation(up_slice, 1'b0);
     down_slice = null;
     up_slice = null;
-    model_state = M_REALIGN;
+
+    // an error while a stop waits for the end of the line ends the line at once
+    model_state = stop_pending ? M_IDLE : M_REALIGN;
     realign_strict = !stop_pending;
+    stop_pending = 1'b0;
+    irq_event(FRAMING_IRQ);
     $display("NOTE cycle %0d: framing error expected (%s, line %0d beat %0d)", cycle, what, line_number, beat_count);
   endfunction
 
@@ -810,7 +897,6 @@ module backprojector_tb;
       end
       M_REALIGN: begin
         realign_strict = !stop_pending;
-        realign_discarded++;
         if (last && tag == 2'd3) begin
           model_state = M_ALIGNED;
           beat_count = 0;
@@ -822,10 +908,10 @@ module backprojector_tb;
         int view = beat_count / 32;
         int index = beat_count % 32;
         if (tag != 2'(view)) begin
-          model_framing_error($sformatf("tag %0d in view %0d", tag, view));
+          model_framing_error($sformatf("tag %0d in view %0d", tag, view), view);
         end
         else if (last != (index == 31)) begin
-          model_framing_error(last ? "tlast before beat 31" : "no tlast on beat 31");
+          model_framing_error(last ? "tlast before beat 31" : "no tlast on beat 31", view);
         end
         else begin
           if (beat_count == 0) model_line_start();
@@ -876,65 +962,135 @@ module backprojector_tb;
 
   int sink_ready_percent = 100;
   bit sink_hold = 1'b0;
-  int sink_beat = 0;
-  expected_slice sink_slice;
   longint slices_received = 0;
   longint slices_received_total = 0;
-  longint slice_first_beat_cycle = 0;
   longint slice_end_cycle = 0;
-  int slice_mismatches = 0;
   longint voxels_known = 0;
   longint voxels_visible = 0;
   logic [128:0] held_beat;
   bit beat_was_held = 1'b0;
-  int received_voxel [VOXELS];
+  logic [127:0] received_beats [512];
 
-  function automatic void sink_take(logic [127:0] data, logic last);
-    if (sink_beat == 0) begin
-      slice_first_beat_cycle = cycle;
-      slice_mismatches = 0;
-      if (expected_queue.size() == 0) begin
-        error("slice beat on m_axis with no slice expected");
-        sink_slice = null;
-      end
-      else begin
-        sink_slice = expected_queue.pop_front();
-      end
-    end
+  // expected slice beats from a file, compared in order when loaded
+  logic [127:0] file_beats [$];
+  int file_slices_compared = 0;
 
-    if (sink_slice != null) begin
-      int y = sink_beat / 8;
-      int k = sink_beat % 8;
-      for (int i = 0; i < 8; i++) begin
-        int index = y * SIZE + 8 * k + i;
-        int expected = sink_slice.voxel[index];
-        int seen = int'(data[16 * i +: 16]);
-        received_voxel[index] = seen;
-        if (expected == UNKNOWN) continue;
-        voxels_known++;
-        if (expected > 0 && expected < 65535) voxels_visible++;
-        if (seen != expected) begin
-          slice_mismatches++;
-          if (slice_mismatches <= 4) begin
-            error($sformatf("%s, beat %0d: voxel (%0d, %0d) is %0d, expected %0d", sink_slice.label, sink_beat,
-                            8 * k + i, y, seen, expected));
+  function automatic int voxel_seen(int index);
+    int beat = (index / SIZE) * 8 + (index % SIZE) / 8;
+    return int'(received_beats[beat][16 * (index % 8) +: 16]);
+  endfunction
+
+  function automatic int slice_mismatches(expected_slice slice, bit report);
+    int count = 0;
+    for (int index = 0; index < VOXELS; index++) begin
+      int seen = voxel_seen(index);
+      if (seen < slice.low[index] || seen > slice.high[index]) begin
+        count++;
+        if (report && count <= 4) begin
+          if (slice.low[index] == slice.high[index]) begin
+            error($sformatf("%s: voxel (%0d, %0d) is %0d, expected %0d", slice.label, index % SIZE, index / SIZE,
+                            seen, slice.low[index]));
+          end
+          else begin
+            error($sformatf("%s: voxel (%0d, %0d) is %0d, expected %0d to %0d", slice.label, index % SIZE,
+                            index / SIZE, seen, slice.low[index], slice.high[index]));
           end
         end
       end
     end
+    if (report && count > 4) error($sformatf("%s: %0d voxels wrong in all", slice.label, count));
+    return count;
+  endfunction
+
+  // Every beat must match the file's slice bit for bit, and the file must agree with the testbench's own model.
+  // The file holds one order of arrival, so its workload must leave no voxel to the order.
+  function automatic void compare_file_slice(expected_slice slice);
+    int first = 512 * file_slices_compared;
+    int wrong = 0;
+    if (file_beats.size() < first + 512) begin
+      error($sformatf("%s: the slice file has no slice %0d", slice.label, file_slices_compared));
+      return;
+    end
+    if (slice.low != slice.high) begin
+      error($sformatf("%s: a voxel of the file's workload depends on the order", slice.label));
+    end
+    for (int b = 0; b < 512; b++) begin
+      logic [127:0] expected = file_beats[first + b];
+      if (received_beats[b] != expected) begin
+        wrong++;
+        if (wrong <= 4) error($sformatf("%s, beat %0d: 0x%032h, the slice file holds 0x%032h", slice.label, b,
+                                        received_beats[b], expected));
+      end
+      for (int i = 0; i < 8; i++) begin
+        int index = (b / 8) * SIZE + 8 * (b % 8) + i;
+        int value = int'(expected[16 * i +: 16]);
+        if (value != slice.low[index]) begin
+          error($sformatf("%s: the slice file and the testbench model differ at voxel (%0d, %0d): %0d and %0d",
+                          slice.label, index % SIZE, index / SIZE, value, slice.low[index]));
+        end
+      end
+    end
+    file_slices_compared++;
+  endfunction
+
+  // A slice is judged when its last beat has left. An optional slice that does not match was not retired,
+  // and the slice after it is tried instead.
+  function automatic void judge_slice();
+    expected_slice slice;
+    int wrong;
+    if (expected_queue.size() == 0) begin
+      error("slice on m_axis with no slice expected");
+      return;
+    end
+    while (expected_queue.size() > 1 && expected_queue[0].optional && slice_mismatches(expected_queue[0], 1'b0) != 0)
+    begin
+      $display("NOTE cycle %0d: %s was not retired", cycle, expected_queue[0].label);
+      void'(expected_queue.pop_front());
+    end
+    slice = expected_queue.pop_front();
+    wrong = slice_mismatches(slice, 1'b1);
+    for (int index = 0; index < VOXELS; index++) begin
+      if (slice.low[index] != slice.high[index]) continue;
+      voxels_known++;
+      if (slice.low[index] > 0 && slice.low[index] < 65535) voxels_visible++;
+    end
+    if (file_beats.size() != 0) compare_file_slice(slice);
+    $display("NOTE cycle %0d: %s received, %0d voxels wrong", cycle, slice.label, wrong);
+  endfunction
+
+  function automatic void sink_take(logic [127:0] data, logic last);
+    received_beats[sink_beat] = data;
     if (last != (sink_beat == 511)) begin
       error($sformatf("m_axis_tlast is %0d on beat %0d of a slice", last, sink_beat));
     end
-
     sink_beat++;
     if (sink_beat == 512) begin
-      if (slice_mismatches > 4) error($sformatf("%0d voxels wrong in this slice in all", slice_mismatches));
-      if (sink_slice != null) $display("NOTE cycle %0d: %s received, %0d voxels wrong", cycle, sink_slice.label,
-                                        slice_mismatches);
       sink_beat = 0;
       slices_received++;
       slices_received_total++;
       slice_end_cycle = cycle;
+      irq_event(SLICE_IRQ);
+      judge_slice();
+    end
+  endfunction
+
+  // A stop lets every started retirement finish, so each slice that must come out has begun to leave when the
+  // engine is idle. Optional slices still waiting then were not retired.
+  function automatic void check_slices_left(string what);
+    drop_optional_slices();
+    foreach (expected_queue[i]) begin
+      if (!expected_queue[i].optional && (i > 0 || sink_beat == 0)) begin
+        error($sformatf("%s: engine idle before %s began to leave", what, expected_queue[i].label));
+        break;
+      end
+    end
+  endfunction
+
+  // Optional slices still waiting when the engine is idle were not retired
+  function automatic void drop_optional_slices();
+    while (expected_queue.size() != 0 && expected_queue[0].optional && sink_beat == 0) begin
+      $display("NOTE cycle %0d: %s was not retired", cycle, expected_queue[0].label);
+      void'(expected_queue.pop_front());
     end
   endfunction
 
@@ -957,10 +1113,22 @@ module backprojector_tb;
   bit irq_previous = 1'b0;
   longint irq_rise_cycle = -1;
 
+  // An enabled event must raise irq within four clk cycles. A window in which the bench accessed IRQ_STATUS
+  // or IRQ_ENABLE is not judged, since a clear may have come first.
   always @(posedge clk) begin
     if (monitors_on && rst_n) begin
       if (irq && !irq_previous) irq_rise_cycle = cycle;
       irq_previous = irq;
+      if (irq_writes_open != 0) irq_write_busy_cycle = cycle;
+      while (irq_deadlines.size() != 0 && (irq ? irq_deadlines[0] - 5 < cycle : irq_deadlines[0] <= cycle)) begin
+        if (!irq && irq_write_busy_cycle < irq_deadlines[0] - 5) begin
+          error($sformatf("irq still low 4 cycles after an enabled event at cycle %0d", irq_deadlines[0] - 5));
+        end
+        void'(irq_deadlines.pop_front());
+      end
+    end
+    else begin
+      irq_deadlines.delete();
     end
   end
 
@@ -971,6 +1139,27 @@ module backprojector_tb;
       error($sformatf("%s: %0d slices received, expected %0d within %0d cycles", what, slices_received, count,
                       timeout));
     end
+  endtask
+
+  // Waits until every slice that must come out has left
+  task automatic wait_certain_slices(string what, longint timeout = 40000);
+    longint limit = cycle + timeout;
+    int certain;
+    do begin
+      @(posedge clk);
+      certain = 0;
+      foreach (expected_queue[i]) if (!expected_queue[i].optional) certain = i + 1;
+    end while ((certain != 0 || sink_beat != 0) && cycle < limit);
+    if (certain != 0) error($sformatf("%s: %0d slices still expected after %0d cycles", what, certain, timeout));
+  endtask
+
+  // Waits until the last slice that the model expects has begun to leave
+  task automatic wait_last_slice_started(string what, longint timeout = 40000);
+    longint limit = cycle + timeout;
+    while ((expected_queue.size() > 1 || (expected_queue.size() == 1 && sink_beat == 0)) && cycle < limit) begin
+      @(posedge clk);
+    end
+    if (cycle >= limit) error($sformatf("%s: the last slice did not start within %0d cycles", what, timeout));
   endtask
 
   // Waits until slice number index (from 0 after the start) has begun to leave
@@ -991,7 +1180,6 @@ module backprojector_tb;
     if (monitors_on) begin
       model_core_reset();
       sink_beat = 0;
-      sink_slice = null;
       beat_was_held = 1'b0;
       #1;
       if (s_axis_tready !== 1'b0) error("s_axis_tready not low at once after rst_n fell");
@@ -1016,8 +1204,28 @@ module backprojector_tb;
     rst_n = 1'b1;
     lite_rst_n = 1'b1;
     clear_shadow();
-    repeat (3) @(posedge lite_clk);
+    read_id_at_reset_end("ID read offered while both resets were asserted");
     wait_engine_ready();
+  endtask
+
+  // A read offered at the end of a reset must be taken at the first lite_clk edge that the slave allows. In the
+  // first four clk cycles of rst_n the slave may still take it, and answers it with SLVERR, so it is offered again.
+  task automatic read_at_reset_end(logic [11:0] address, output logic [31:0] value, input string what);
+    logic [1:0] response;
+    int checks = first_edge_checks;
+    lite_read(address, value, response);
+    if (taken_in_core_reset && response == SLVERR) begin
+      $display("NOTE: %s: read taken as rst_n fell, offered again", what);
+      lite_read(address, value, response);
+    end
+    if (response != OKAY) error($sformatf("%s: answered %0d", what, response));
+    if (first_edge_checks != checks + 1) error($sformatf("%s: not offered at the first edge allowed", what));
+  endtask
+
+  task automatic read_id_at_reset_end(string what);
+    logic [31:0] value;
+    read_at_reset_end(ID, value, what);
+    if (value != ID_VALUE) error($sformatf("%s: ID read 0x%08h", what, value));
   endtask
 
   // After rst_n the engine clears the band in INIT and then waits in IDLE
@@ -1044,6 +1252,7 @@ module backprojector_tb;
     model_stop();
     reg_write(CTRL, 32'h2);
     wait_status(IDLE_BIT, what, 60000);
+    check_slices_left(what);
     if (model_state != M_IDLE) begin
       error($sformatf("%s: engine idle before the model finished the line", what));
       model_state = M_IDLE;
@@ -1083,7 +1292,7 @@ module backprojector_tb;
     int count = line_first_cycle.size();
 
     reg_expect(LINE_COUNT, 32'(model_line_count), {what, ": LINE_COUNT"});
-    reg_expect(SLICES_RETIRED, 32'(slices_since_start), {what, ": SLICES_RETIRED"});
+    reg_expect(SLICES_RETIRED, 32'(slices_received), {what, ": SLICES_RETIRED"});
     reg_expect(FRAMING_ERRORS, 32'(model_framing_errors), {what, ": FRAMING_ERRORS"});
     if (updates_exact) reg_expect(UPDATES, 32'(model_updates), {what, ": UPDATES"});
     reg_read(GRANTS, grants);
@@ -1200,6 +1409,65 @@ module backprojector_tb;
     $display("NOTE: %0d registers read from %s", rows, path);
   endtask
 
+  // Sample beats of the reference model, one "TAG TLAST DATA" row per beat (hex), onto the hub queue
+  task automatic load_beats(string path);
+    int file;
+    string text;
+    int rows = 0;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      error($sformatf("cannot open the beat file %s", path));
+      return;
+    end
+    while ($fgets(text, file) != 0) begin
+      int tag;
+      int last;
+      logic [63:0] data;
+      beat_t beat;
+      if (text.len() == 0 || text[0] == "#" || text[0] == "\n") continue;
+      if ($sscanf(text, "%d %d %h", tag, last, data) != 3 || tag > 3 || last > 1) begin
+        error($sformatf("%s: unreadable row: %s", path, text));
+        continue;
+      end
+      beat.data = data;
+      beat.tag = 2'(tag);
+      beat.last = last[0];
+      hub_queue.push_back(beat);
+      rows++;
+    end
+    $fclose(file);
+    if (rows == 0) error($sformatf("%s holds no beat", path));
+    $display("NOTE: %0d sample beats read from %s", rows, path);
+  endtask
+
+  // Expected slice beats of the reference model, one "TLAST DATA" row per beat (hex)
+  task automatic load_slices(string path);
+    int file;
+    string text;
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      error($sformatf("cannot open the slice file %s", path));
+      return;
+    end
+    file_beats.delete();
+    file_slices_compared = 0;
+    while ($fgets(text, file) != 0) begin
+      int last;
+      logic [127:0] data;
+      if (text.len() == 0 || text[0] == "#" || text[0] == "\n") continue;
+      if ($sscanf(text, "%d %h", last, data) != 2 || last != ((file_beats.size() % 512) == 511)) begin
+        error($sformatf("%s: unreadable row or tlast out of place: %s", path, text));
+        continue;
+      end
+      file_beats.push_back(data);
+    end
+    $fclose(file);
+    if (file_beats.size() == 0 || file_beats.size() % 512 != 0) begin
+      error($sformatf("%s holds %0d beats, not whole slices", path, file_beats.size()));
+    end
+    $display("NOTE: %0d slices read from %s", file_beats.size() / 512, path);
+  endtask
+
   // ---------------------------------------------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------------------------------------------
@@ -1227,8 +1495,10 @@ module backprojector_tb;
       "control": run_control();
       "reset_core": run_reset_core();
       "reset_lite": run_reset_lite();
+      "model": run_model();
       default: error($sformatf("unknown test %s", test_name));
     endcase
+    drop_optional_slices();
     if (expected_queue.size() != 0) error($sformatf("%0d expected slices never left", expected_queue.size()));
     if (sink_beat != 0) error($sformatf("run ended inside a slice, at beat %0d", sink_beat));
     finish_bench();

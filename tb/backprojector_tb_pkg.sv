@@ -8,9 +8,6 @@ package backprojector_tb_pkg;
   localparam longint ACC_MAX = 64'sd2147483647;
   localparam longint ACC_MIN = -64'sd2147483648;
 
-  // Expected value of a voxel that depends on the order of its updates
-  localparam int UNKNOWN = -1;
-
   typedef logic [31:0] view_registers_t [9];
 
   // Filter cases reached, for the directed filter run
@@ -56,35 +53,38 @@ package backprojector_tb_pkg;
       end
     endfunction
 
-    function automatic void expected_voxels(int shift, ref int voxel [VOXELS]);
+    // Saturating adds are monotone, so over every order of arrival the accumulator is lowest with the
+    // positive updates first and highest with the negative ones first
+    function automatic void expected_voxels(int shift, ref int low [VOXELS], ref int high [VOXELS]);
       for (int i = 0; i < VOXELS; i++) begin
-        longint acc;
-        longint value;
-        if (positive[i] <= ACC_MAX && negative[i] >= ACC_MIN) begin
-          acc = positive[i] + negative[i];
-        end
-        else if (negative[i] == 0) begin
-          acc = ACC_MAX;
-        end
-        else if (positive[i] == 0) begin
-          acc = ACC_MIN;
-        end
-        else begin
-          voxel[i] = UNKNOWN;
-          continue;
-        end
-        value = (shift == 0) ? acc : ((acc + (64'sd1 <<< (shift - 1))) >>> shift);
-        if (value < 0) voxel[i] = 0;
-        else if (value > 65535) voxel[i] = 65535;
-        else voxel[i] = int'(value);
+        longint lowest = clamp(((positive[i] > ACC_MAX) ? ACC_MAX : positive[i]) + negative[i]);
+        longint highest = clamp(((negative[i] < ACC_MIN) ? ACC_MIN : negative[i]) + positive[i]);
+        low[i] = retire_voxel(lowest, shift);
+        high[i] = retire_voxel(highest, shift);
       end
+    endfunction
+
+    static function automatic longint clamp(longint value);
+      if (value > ACC_MAX) return ACC_MAX;
+      if (value < ACC_MIN) return ACC_MIN;
+      return value;
+    endfunction
+
+    static function automatic int retire_voxel(longint acc, int shift);
+      longint value = (shift == 0) ? acc : ((acc + (64'sd1 <<< (shift - 1))) >>> shift);
+      if (value < 0) return 0;
+      if (value > 65535) return 65535;
+      return int'(value);
     endfunction
   endclass
 
-  // Retired voxels that a slice must show, UNKNOWN where the order of arrival decides
+  // Range of each retired voxel that a slice must show. A slice left in the band by a framing error in a
+  // tag 2 or 3 view is optional.
   class expected_slice;
-    int voxel [VOXELS];
+    int low [VOXELS];
+    int high [VOXELS];
     string label;
+    bit optional;
   endclass
 
   // Filter and ray arithmetic, as static methods so that the simulator builds them once
@@ -217,6 +217,7 @@ package backprojector_tb_pkg;
   localparam int BLOCKS = 5;
   localparam int NOISE = 6;
   localparam int SINGLE = 7;
+  localparam int ALTERNATING = 8;
 
   typedef struct packed {
     logic [63:0] data;
@@ -281,6 +282,9 @@ package backprojector_tb_pkg;
         end
         SINGLE: begin
           samples[64] = value;
+        end
+        ALTERNATING: begin
+          for (int c = 0; c < CHANNELS; c += 4) samples[c] = value;
         end
         default: ;
       endcase

@@ -115,50 +115,72 @@
     if (report != "") error({"single lit channel: ", report});
   endtask
 
-  // Every ray of views 0 to 2 crosses voxel (32, 32) with weight 256. Two views of full-scale samples stay just
-  // below 2^31 there, three saturate.
+  // Tag 0 is a fan whose rays all pass through its source at voxel (21, 42) and add there with weight 256.
+  // The fan crosses a diagonal, with steep rays on channels 0 to 70 and shallow rays above. A steep ray
+  // reaches the source voxel at row 42, 84 update slots after it starts, and a shallow ray at column 21,
+  // after 42 slots, so a shallow ray dispatched about two rays after a steep one updates the source voxel in
+  // nearly the same cycle. Tags 1 to 3 send all 128 rays along row 42, which adds 256 times each sample to
+  // every voxel of the row, in all eight banks.
+  function automatic void set_saturation_views();
+    set_view(0, 21.0, 42.0, 27.75, 119.25, 0.5, -0.5);
+    for (int v = 1; v < 4; v++) set_view(v, -100.0, 42.0, 200.0, 42.0, 0.0, 0.0);
+  endfunction
+
+  // With COEFF[15] = 2047 and COEFF[14] = -1024, a view of full-scale samples gives +32767 (channel 0:
+  // +32736) on every ray, and ALTERNATING gives +32767 on channels 4j and 4j+1 and -32768 on 4j+2 and 4j+3
+  // (channel 127: 0). With the signs of both coefficients swapped (COEFF[15] = -2048), full scale gives -32768
+  // everywhere and ALTERNATING -32768 and +32767. Two full-scale views bring a voxel next to the clamp
+  // (2^31 - 81,407, or exactly -2^31). That is the source voxel in slice 0 and row 42 in slice 1, which then
+  // takes zero-valued updates. Four ALTERNATING views in slice 2 reach the limit on one side at the source
+  // voxel without saturating, and slice 3 adds ALTERNATING views onto a near-full row, which must saturate.
+  task automatic saturation_lines(string what);
+    logic [31:0] value;
+    int full [4] = '{65535, 65535, 65535, 65535};
+    push_realign_beats(127);
+    push_line('{CONSTANT, CONSTANT, CONSTANT, CONSTANT}, 600, full);
+    push_line('{ZERO, ZERO, ALTERNATING, ALTERNATING}, 601, full);
+    push_line('{ALTERNATING, ALTERNATING, CONSTANT, CONSTANT}, 602, full);
+    wait_hub_drained({what, " lines 0 to 2"}, 60000);
+    wait_slices(3, {what, " slices 0 to 2"}, 30000);
+    repeat (1000) @(posedge clk);
+    check_saturated({what, ", up to line 2"});
+    reg_read(IRQ_STATUS, value);
+    if (value[SATURATION_IRQ]) error({what, ": IRQ_STATUS.SATURATION set up to line 2"});
+    if (irq !== 1'b0) error({what, ": irq high up to line 2"});
+
+    push_line('{ALTERNATING, ALTERNATING, ZERO, ZERO}, 603, full);
+    wait_hub_drained({what, " line 3"});
+    wait_slices(4, {what, " slice 3"});
+    repeat (1000) @(posedge clk);
+    check_saturated({what, ", after line 3"});
+    reg_read(IRQ_STATUS, value);
+    if (!value[SATURATION_IRQ]) error({what, ": IRQ_STATUS.SATURATION clear after line 3"});
+    repeat (4) @(posedge clk);
+    if (irq !== 1'b1) error({what, ": irq low with SATURATION set and enabled"});
+    stop_engine({"stop after ", what});
+    check_counters(what, cycle);
+  endtask
+
   task automatic run_saturation();
     logic [31:0] value;
-    watchdog_cycles = 100000;
+    watchdog_cycles = 200000;
     power_on_reset();
-    set_view(0, 32.0, 32.0, -15.625, 100.0, 0.75, 0.0);
-    set_view(1, 32.0, 32.0, -40.0, -15.625, 0.0, 0.75);
-    set_view(2, 32.0, 32.0, -15.625, -50.0, 0.75, 0.0);
-    set_view_skipped(3);
+    set_saturation_views();
     for (int k = 0; k < TAPS; k++) coeff_shadow[k] = '0;
     coeff_shadow[15] = 12'd2047;
+    coeff_shadow[14] = 12'hC00;
     shift_shadow = 5'd16;
     write_configuration();
     reg_write(IRQ_ENABLE, 32'h2);
 
-    // positive: line 0 cannot saturate, line 1 must
     start_engine();
-    push_realign_beats(127);
-    push_line('{CONSTANT, CONSTANT, CONSTANT, CONSTANT}, 600, '{65535, 65535, 65535, 65535});
-    wait_hub_drained("saturation line 0");
-    wait_slices(1, "saturation slice 0");
-    repeat (4000) @(posedge clk);
-    check_saturated("after line 0");
-    reg_read(IRQ_STATUS, value);
-    if (value[SATURATION_IRQ]) error("IRQ_STATUS.SATURATION set after line 0");
-    if (irq !== 1'b0) error("irq high after line 0");
-
-    push_line('{CONSTANT, CONSTANT, CONSTANT, CONSTANT}, 601, '{65535, 65535, 65535, 65535});
-    wait_hub_drained("saturation line 1");
-    wait_slices(2, "saturation slice 1");
-    repeat (1000) @(posedge clk);
-    check_saturated("after line 1");
-    reg_read(IRQ_STATUS, value);
-    if (!value[SATURATION_IRQ]) error("IRQ_STATUS.SATURATION clear after line 1");
-    repeat (4) @(posedge clk);
-    if (irq !== 1'b1) error("irq low with SATURATION set and enabled");
-    stop_engine("stop after positive saturation");
-    check_counters("positive saturation", cycle);
+    saturation_lines("positive saturation");
     reg_read(STATUS, value);
     if (!value[SATURATED_BIT]) error("STATUS.SATURATED cleared by the stop");
 
-    // negative: a start clears STATUS.SATURATED but not the interrupt bit
+    // a start clears STATUS.SATURATED but not the interrupt bit
     reg_write(COEFF_BASE + 12'h03C, 32'hFFFF_F800);
+    reg_write(COEFF_BASE + 12'h038, 32'h0000_0400);
     start_engine();
     reg_read(STATUS, value);
     if (value[SATURATED_BIT]) error("STATUS.SATURATED still set after a start");
@@ -169,25 +191,18 @@
     if (value[SATURATION_IRQ]) error("IRQ_STATUS.SATURATION not cleared by writing 1");
     repeat (4) @(posedge clk);
     if (irq !== 1'b0) error("irq high after SATURATION was cleared");
-
-    push_realign_beats(127);
-    push_line('{CONSTANT, CONSTANT, CONSTANT, CONSTANT}, 602, '{65535, 65535, 65535, 65535});
-    push_line('{CONSTANT, CONSTANT, CONSTANT, CONSTANT}, 603, '{65535, 65535, 65535, 65535});
-    wait_hub_drained("negative saturation lines");
-    wait_slices(2, "negative saturation slices");
-    repeat (1000) @(posedge clk);
-    reg_read(IRQ_STATUS, value);
-    if (!value[SATURATION_IRQ]) error("IRQ_STATUS.SATURATION clear after negative saturation");
-    stop_engine("stop after negative saturation");
-    check_counters("negative saturation", cycle);
+    saturation_lines("negative saturation");
   endtask
+
+  // Line time of a line whose rays are all skipped, as measured between its slices
+  localparam int SKIPPED_LINE_CYCLES = 8192;
 
   // A slice stream stall of more than a line must back up to s_axis_tready and never mix two slices
   task automatic run_stalls();
     int patterns [4] = '{SMOOTH, SMOOTH, SMOOTH, SMOOTH};
     logic [31:0] status;
     longint hold_start;
-    watchdog_cycles = 140000;
+    watchdog_cycles = 200000;
     power_on_reset();
     set_simple_geometry();
     shift_shadow = 5'(choose_shift(patterns, 300, 3));
@@ -232,15 +247,48 @@
     wait_slices(6, "stall slices", 30000);
     stop_engine("stop after the stalls");
     check_counters("stalls", cycle);
+
+    // Every ray of the four views is skipped, and the slice stream stalls for two line times from its first beat.
+    // Skipped rays wait for their half like any other, so one empty slice leaves per line, in order, and the
+    // stall backs up to s_axis_tready.
+    for (int v = 0; v < 4; v++) set_view_skipped(v);
+    write_configuration();
+    sink_hold = 1'b1;
+    sink_ready_percent = 100;
+    hub_gap_percent = 0;
+    start_engine();
+    push_realign_beats(120);
+    for (int n = 0; n < 5; n++) push_line(patterns, 310 + n);
+    stalled_longest = 0;
+    while (!m_axis_tvalid) @(posedge clk);
+    hold_start = cycle;
+    while (cycle < hold_start + 2 * SKIPPED_LINE_CYCLES) @(posedge clk);
+    if (stalled_longest < 2000) begin
+      error($sformatf("s_axis_tready held a beat back for at most %0d cycles while the slice stream stalled",
+                      stalled_longest));
+    end
+    $display("NOTE: skipped rays, %0d lines taken in the stall, longest back-pressure %0d cycles",
+             line_first_cycle.size(), stalled_longest);
+    sink_hold = 1'b0;
+    wait_hub_drained("lines of skipped rays", 40000);
+    wait_slices(5, "empty slices", 20000);
+    stop_engine("stop after the skipped rays");
+    check_counters("skipped rays", cycle);
   endtask
 
-  // Framing errors in tag 0, 1, 2 and 3 views. Before an error in tag 2 or 3 the hub waits until the slice
-  // completed by tag 1 has begun to leave, since that slice must then come out whole.
+  // LINE_COUNT counts the lines whose first beat was taken, never a discarded beat
+  task automatic check_line_count(string what);
+    reg_expect(LINE_COUNT, 32'(model_line_count), {what, ": LINE_COUNT"});
+  endtask
+
+  // Framing errors in tag 0, 1, 2 and 3 views. Before the error in the 33-beat tag 3 view the hub waits until
+  // the slice completed by tag 1 has begun to leave, since that slice must then come out whole. After the
+  // other errors in tag 2 and 3 views that slice may or may not come out.
   task automatic run_framing();
     int patterns [4] = '{SMOOTH, SMOOTH, SMOOTH, SMOOTH};
     int samples [CHANNELS];
     logic [31:0] value;
-    watchdog_cycles = 150000;
+    watchdog_cycles = 260000;
     power_on_reset();
     set_simple_geometry();
     shift_shadow = 5'(choose_shift(patterns, 400, 3));
@@ -265,6 +313,7 @@
     reg_write(IRQ_STATUS, 32'h1);
     repeat (4) @(posedge clk);
     if (irq !== 1'b0) error("irq high after FRAMING was cleared");
+    check_line_count("after a 31-beat tag 1 view");
 
     // a wrong tag on beat 7 of the tag 0 view of line 1
     push_line(patterns, 410);
@@ -282,29 +331,110 @@
     push_view(samples, 2);
     push_view(samples, 3, 31, 99);
     wait_hub_drained("first beats of a 33-beat view");
-    wait_slice_started(slices_since_start - 1, "slice before the 33-beat view");
+    wait_last_slice_started("slice before the 33-beat view");
     push_view(samples, 3, 33, 32, -1, 0, 31);
     wait_hub_drained("33-beat tag 3 view");
+    check_line_count("after a 33-beat tag 3 view");
 
-    // a 31-beat tag 2 view in line 1
+    // a 31-beat tag 2 view in line 1, right behind the tag 1 view
     push_line(patterns, 430);
     make_samples(SMOOTH, 4310, samples);
     push_view(samples, 0);
     push_view(samples, 1);
-    push_view(samples, 2, 30, 99);
-    wait_hub_drained("first beats of a 31-beat view");
-    wait_slice_started(slices_since_start - 1, "slice before the 31-beat view");
-    push_view(samples, 2, 31, 30, -1, 0, 30);
+    push_view(samples, 2, 31, 30);
     push_view(samples, 3);
     wait_hub_drained("31-beat tag 2 view");
 
-    // the first slice after the recovery holds tags 0 and 1 of line 0 only
+    // A 31-beat tag 3 view in line 1. Its offending beat has tlast and tag 3 but does not realign, so the
+    // whole of the next line is discarded.
     push_line(patterns, 440);
+    make_samples(SMOOTH, 4410, samples);
+    push_view(samples, 0);
+    push_view(samples, 1);
+    push_view(samples, 2);
+    push_view(samples, 3, 31, 30);
+    push_line(patterns, 450);
+    wait_hub_drained("31-beat tag 3 view and the line after it");
+    check_line_count("after a 31-beat tag 3 view");
+
+    // a line that starts with its tag 1 view, whose first beat must not count as a line
+    push_line(patterns, 460);
+    make_samples(SMOOTH, 4610, samples);
+    push_view(samples, 1);
+    push_view(samples, 2);
+    push_view(samples, 3);
+    wait_hub_drained("line without its tag 0 view");
+    check_line_count("after a line without its tag 0 view");
+
+    // the tag 1 view sent twice in line 1, so the error comes on the first beat after it
+    push_line(patterns, 480);
+    make_samples(SMOOTH, 4810, samples);
+    push_view(samples, 0);
+    push_view(samples, 1);
+    push_view(samples, 1);
+    push_view(samples, 2);
+    push_view(samples, 3);
+    wait_hub_drained("tag 1 view twice");
+
+    // the first slice after the recovery holds tags 0 and 1 of line 0 only
+    push_line(patterns, 470);
     wait_hub_drained("line after the last recovery");
-    wait_slices(slices_since_start, "framing slices", 20000);
+    wait_certain_slices("framing slices", 30000);
     stop_engine("stop after the framing errors");
     check_counters("framing", cycle);
-    if (model_framing_errors != 4) error($sformatf("framing run made %0d errors, 4 planned", model_framing_errors));
+    if (model_framing_errors != 7) error($sformatf("framing run made %0d errors, 7 planned", model_framing_errors));
+
+    // a stop in RECOVER: the engine takes no further beat, drains and goes to IDLE
+    reg_write(IRQ_STATUS, 32'hF);
+    start_engine();
+    push_realign_beats(96);
+    push_line(patterns, 485);
+    make_samples(SMOOTH, 4860, samples);
+    push_view(samples, 0, 32, 31, 3, 1);
+    push_view(samples, 1);
+    while (model_framing_errors == 0) @(posedge clk);
+    model_stop_requested();
+    reg_write(CTRL, 32'h2);
+    model_stop();
+    wait_status(IDLE_BIT, "stop in RECOVER", 20000);
+    check_slices_left("stop in RECOVER");
+    reg_read(IRQ_STATUS, value);
+    if (!value[STOPPED_IRQ]) error("IRQ_STATUS.STOPPED not set after a stop in RECOVER");
+    check_counters("stop in RECOVER", cycle);
+    hub_drop_waiting();
+
+    // A framing error while a stop waits for the end of line 1 ends the line at once. The engine takes no
+    // further beat, drains and goes to IDLE, and the next start begins from a clear band.
+    reg_write(IRQ_STATUS, 32'hF);
+    start_engine();
+    push_realign_beats(96);
+    push_line(patterns, 490);
+    make_samples(SMOOTH, 4910, samples);
+    push_view(samples, 0);
+    push_view(samples, 1);
+    push_view(samples, 2, 10);
+    wait_hub_drained("line before a framing error in STOPPING");
+    model_stop();
+    reg_write(CTRL, 32'h2);
+    read_status(value);
+    if (!value[STOPPING_BIT]) error($sformatf("STATUS 0x%02h after a stop mid-line, STOPPING expected", value));
+    push_view(samples, 2, 31, 30, -1, 0, 10);
+    push_view(samples, 3);
+    push_line(patterns, 491);
+    wait_status(IDLE_BIT, "framing error in STOPPING", 40000);
+    check_slices_left("framing error in STOPPING");
+    reg_read(IRQ_STATUS, value);
+    if (value[STOPPED_IRQ:FRAMING_IRQ] != 3'b101) begin
+      error($sformatf("IRQ_STATUS 0x%02h after a framing error in STOPPING, FRAMING and STOPPED expected", value));
+    end
+    check_counters("framing error in STOPPING", cycle);
+    start_engine();
+    push_line(patterns, 492);
+    push_line(patterns, 493);
+    wait_hub_drained("lines after a framing error in STOPPING");
+    wait_certain_slices("slices after a framing error in STOPPING");
+    stop_engine("stop after a framing error in STOPPING");
+    check_counters("after a framing error in STOPPING", cycle);
   endtask
 
   // Register map, access ordering, and engine control
@@ -315,7 +445,8 @@
     logic [1:0] response;
     logic [11:0] unmapped [8] = '{12'h01C, 12'h03C, 12'h064, 12'h0FC, 12'h124, 12'h13C, 12'h240, 12'hFFC};
     longint end_cycle;
-    watchdog_cycles = 120000;
+    bit line_taken = 1'b0;
+    watchdog_cycles = 160000;
     power_on_reset();
 
     // map
@@ -367,10 +498,26 @@
     reg_expect(STATUS, 32'h1, "STATUS after a stop in IDLE");
     reg_expect(IRQ_STATUS, 32'h0, "IRQ_STATUS after a stop in IDLE");
 
-    // start; in INIT a configuration write fails and a stop is ignored
+    // a stop while ingress realigns after a start takes effect at once
     set_simple_geometry();
     shift_shadow = 5'(choose_shift(patterns, 700, 3));
     write_configuration();
+    start_engine();
+    hub_gap_percent = 90;
+    push_realign_beats(0);
+    while (hub_beats_taken < 12) @(posedge clk);
+    model_stop_requested();
+    reg_write(CTRL, 32'h2);
+    model_stop();
+    wait_status(IDLE_BIT, "stop while realigning", 2000);
+    reg_read(IRQ_STATUS, value);
+    if (!value[STOPPED_IRQ]) error("IRQ_STATUS.STOPPED not set after a stop while realigning");
+    repeat (200) @(posedge clk);
+    check_counters("stop while realigning", cycle);
+    hub_gap_percent = 0;
+    hub_drop_waiting();
+
+    // start; in INIT a configuration write fails and a stop is ignored
     reg_write(IRQ_ENABLE, 32'h8);
     reg_write(IRQ_STATUS, 32'hF);
     model_start();
@@ -393,10 +540,10 @@
     reg_write(GEOMETRY_BASE + 12'h048, 32'h0004_0000, SLVERR);
     check_config_readback("configuration writes while running");
 
-    // irq follows the first slice one cycle after IRQ_STATUS.SLICE
+    // irq rises one to four cycles after the handshake of the last beat of the first slice
     wait_slices(1, "control slice 0");
     repeat (6) @(posedge clk);
-    if (irq_rise_cycle - slice_end_cycle < 2 || irq_rise_cycle - slice_end_cycle > 3) begin
+    if (irq_rise_cycle - slice_end_cycle < 2 || irq_rise_cycle - slice_end_cycle > 5) begin
       error($sformatf("irq rose %0d cycles after the last beat of a slice", irq_rise_cycle - slice_end_cycle));
     end
     reg_write(IRQ_ENABLE, 32'h0);
@@ -425,6 +572,7 @@
     push_view(samples, 3);
     push_line(patterns, 703);
     wait_status(IDLE_BIT, "stop in the middle of a line", 40000);
+    check_slices_left("stop in the middle of a line");
     if (model_state != M_IDLE) error("engine idle before the line with the stop was finished");
     reg_read(IRQ_STATUS, value);
     if (!value[STOPPED_IRQ]) error("IRQ_STATUS.STOPPED not set after a stop");
@@ -444,25 +592,183 @@
     push_line(patterns, 704);
     push_line(patterns, 705);
     wait_hub_drained("lines after the restart", 30000);
-    wait_slices(2, "slices after the restart");
 
-    // START and STOP together while running between lines act as a stop at once
+    // START and STOP together while running between lines act as a stop at once. The front end still holds
+    // the end of the last line, and the slice that its tag 1 view completed must leave before the engine is
+    // idle.
     model_stop();
     reg_write(CTRL, 32'h3);
     push_line(patterns, 706);
     wait_status(IDLE_BIT, "START and STOP between lines", 20000);
     end_cycle = cycle;
+    check_slices_left("START and STOP between lines");
     repeat (300) @(posedge clk);
     check_counters("stop between lines", end_cycle);
-    hub_withdraw();
+
+    // nothing of the lines before the stop may reach the slices after the next start
+    start_engine();
+    push_line(patterns, 707);
+    push_line(patterns, 708);
+    wait_hub_drained("lines after a stop between lines", 30000);
+    wait_slices(2, "slices after a stop between lines");
+    stop_engine("stop after the last restart");
+    check_counters("after the last restart", cycle);
+
+    // A beat taken in the cycle of a stop starts a line, which finishes before the stop. The stop is written
+    // between lines, and the next line is offered later and later after the write until the engine takes it.
+    for (int delay = 10; delay >= 0 && !line_taken; delay--) begin
+      longint lines_before;
+      reg_write(IRQ_STATUS, 32'h4);
+      start_engine();
+      push_realign_beats(120);
+      wait_hub_drained("realignment before a stop", 2000);
+      repeat (50) @(posedge clk);
+      lines_before = model_line_count;
+      write_responses_wanted++;
+      s_axil_awaddr <= CTRL;
+      s_axil_awvalid <= 1'b1;
+      s_axil_wdata <= 32'h2;
+      s_axil_wstrb <= 4'hF;
+      s_axil_wvalid <= 1'b1;
+      while (s_axil_awvalid || s_axil_wvalid) begin
+        @(posedge lite_clk);
+        if (s_axil_awready) s_axil_awvalid <= 1'b0;
+        if (s_axil_wready) s_axil_wvalid <= 1'b0;
+        #1;
+      end
+      repeat (delay) @(posedge clk);
+      push_line(patterns, 720 + delay);
+      wait_write_response(CTRL, response);
+      if (response != OKAY) error($sformatf("stop answered %0d", response));
+      model_stop();
+      wait_status(IDLE_BIT, $sformatf("stop with a line offered %0d cycles after it", delay), 20000);
+      check_slices_left($sformatf("stop with a line offered %0d cycles after it", delay));
+      reg_read(IRQ_STATUS, value);
+      if (!value[STOPPED_IRQ]) error("IRQ_STATUS.STOPPED not set after a stop");
+      line_taken = model_line_count != lines_before;
+      if (line_taken) $display("NOTE: a line offered %0d cycles after the stop was written was taken", delay);
+      else hub_drop_waiting();
+    end
+    if (!line_taken) error("the engine took no line offered right after a stop");
+    check_counters("stop in the cycle of a beat", cycle);
+  endtask
+
+  // The slave takes a read and rst_n falls delay clk cycles later. A response that rises more than two clk
+  // cycles after the fall must be SLVERR with zero data. An earlier one is either that or OKAY with the value
+  // from before the reset, in the bits of mask.
+  task automatic cut_read(logic [11:0] address, logic [31:0] expected, logic [31:0] mask, int delay, ref int cuts,
+                          ref int late);
+    logic [31:0] value;
+    logic [1:0] response;
+    bit cut;
+    bit wrong;
+    longint fall_cycle;
+    read_responses_wanted++;
+    s_axil_araddr <= address;
+    s_axil_arvalid <= 1'b1;
+    do @(posedge lite_clk); while (!s_axil_arready);
+    s_axil_arvalid <= 1'b0;
+    repeat (delay) @(posedge clk);
+    #1;
+    fall_cycle = cycle;
+    rst_n = 1'b0;
+    clear_shadow();
+    wait_read_response(address, value, response);
+    cut = response_after_cut_window(read_response_rise_cycle, fall_cycle);
+    if (response == SLVERR) wrong = value != 0;
+    else wrong = cut || response != OKAY || (value & mask) != expected;
+    if (wrong) begin
+      error($sformatf("read of 0x%03h cut by rst_n %0d cycles after it was taken answered %0d with 0x%08h (%s)",
+                      address, delay, response, value,
+                      cut ? "SLVERR and zero expected" : $sformatf("SLVERR and zero or 0x%08h expected", expected)));
+    end
+    cuts += int'(read_response_rise_cycle > fall_cycle);
+    late += int'(cut);
+  endtask
+
+  task automatic cut_write(logic [11:0] address, logic [31:0] data, int delay, ref int cuts, ref int late);
+    logic [1:0] response;
+    bit cut;
+    longint fall_cycle;
+    write_responses_wanted++;
+    s_axil_awaddr <= address;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wdata <= data;
+    s_axil_wstrb <= 4'hF;
+    s_axil_wvalid <= 1'b1;
+    while (s_axil_awvalid || s_axil_wvalid) begin
+      @(posedge lite_clk);
+      if (s_axil_awready) s_axil_awvalid <= 1'b0;
+      if (s_axil_wready) s_axil_wvalid <= 1'b0;
+      #1;
+    end
+    repeat (delay) @(posedge clk);
+    #1;
+    fall_cycle = cycle;
+    rst_n = 1'b0;
+    clear_shadow();
+    wait_write_response(address, response);
+    cut = response_after_cut_window(write_response_rise_cycle, fall_cycle);
+    if (response != SLVERR && (cut || response != OKAY)) begin
+      error($sformatf("write to 0x%03h cut by rst_n %0d cycles after it was taken answered %0d", address, delay,
+                      response));
+    end
+    cuts += int'(write_response_rise_cycle > fall_cycle);
+    late += int'(cut);
+  endtask
+
+  // Releases a reset on a lite_clk edge or between two, and offers an ID read either during the reset or in
+  // the first cycle after it ends. The read must be taken at the first edge that the slave allows.
+  task automatic release_with_read(bit core, bit between_edges, bit offer_in_reset, string what);
+    fork
+      begin
+        if (offer_in_reset) begin
+          read_id_at_reset_end({what, ", read offered in reset"});
+        end
+      end
+      begin
+        repeat (10) @(posedge clk);
+        @(posedge lite_clk);
+        if (between_edges) @(posedge clk);
+        #1;
+        if (core) rst_n = 1'b1;
+        else lite_rst_n = 1'b1;
+        if (!offer_in_reset) begin
+          if (core) repeat (2) @(posedge clk);
+          else repeat (2) @(posedge lite_clk);
+          #1;
+          read_id_at_reset_end({what, ", read offered as the reset ended"});
+        end
+      end
+    join
+  endtask
+
+  // A write of IRQ_ENABLE offered in the first cycle after a reset ends must be taken at the first edge allowed
+  task automatic release_with_write(bit core, logic [31:0] data, string what);
+    logic [1:0] response;
+    int checks = first_edge_checks;
+    repeat (10) @(posedge clk);
+    @(posedge lite_clk);
+    #1;
+    if (core) rst_n = 1'b1;
+    else lite_rst_n = 1'b1;
+    if (core) repeat (2) @(posedge clk);
+    else repeat (2) @(posedge lite_clk);
+    #1;
+    lite_write(IRQ_ENABLE, data, 4'hF, response);
+    if (response != OKAY) error($sformatf("%s: write answered %0d", what, response));
+    if (first_edge_checks != checks + 1) error($sformatf("%s: write not offered at the first edge allowed", what));
+    irq_enable_shadow = data[3:0];
   endtask
 
   // rst_n alone while a slice leaves, in the middle of a line and of a register access
   task automatic run_reset_core();
     int patterns [4] = '{SMOOTH, SMOOTH, SMOOTH, SMOOTH};
     logic [31:0] value;
-    logic [1:0] response;
-    longint end_edge;
+    int cut_reads = 0;
+    int cut_writes = 0;
+    int late_reads = 0;
+    int late_writes = 0;
     watchdog_cycles = 120000;
     power_on_reset();
     set_simple_geometry();
@@ -479,72 +785,33 @@
 
     // a finished write that the reset must not replay, then a read cut by the reset
     reg_write(IRQ_ENABLE, 32'hF);
-    read_responses_wanted++;
-    s_axil_araddr <= STATUS;
-    s_axil_arvalid <= 1'b1;
-    do @(posedge lite_clk); while (!s_axil_arready);
-    s_axil_arvalid <= 1'b0;
+    cut_read(STATUS, 32'h2, 32'h1F, 0, cut_reads, late_reads);
+    release_with_read(1'b1, 1'b0, 1'b1, "first rst_n");
+    reg_expect(STATUS, 32'h8, "STATUS just after rst_n");
+    reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after rst_n");
+    wait_status(IDLE_BIT, "INIT after rst_n", 3000);
+
+    // reads and writes cut at each stage, and released on and between lite_clk edges
+    for (int delay = 1; delay < 8; delay++) begin
+      cut_read(IRQ_ENABLE, {28'd0, irq_enable_shadow}, 32'hFFFF_FFFF, delay, cut_reads, late_reads);
+      release_with_read(1'b1, delay[0], delay[1], $sformatf("rst_n %0d cycles after a read", delay));
+      cut_write(IRQ_ENABLE, 32'h3, delay - 1, cut_writes, late_writes);
+      release_with_read(1'b1, !delay[0], !delay[1], $sformatf("rst_n %0d cycles after a write", delay - 1));
+    end
+    $display("NOTE: %0d reads and %0d writes cut by rst_n, %0d and %0d of them answered after its first two clk cycles",
+             cut_reads, cut_writes, late_reads, late_writes);
+    if (cut_reads < 3 || cut_writes < 3) error("fewer than three reads or writes were cut by rst_n");
+    if (late_reads == 0 || late_writes == 0) error("no read or write answered after the first two clk cycles of rst_n");
+    reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after writes cut by rst_n");
+    @(posedge lite_clk);
     #1;
     rst_n = 1'b0;
     clear_shadow();
-    wait_read_response(STATUS, value, response);
-    if (response != SLVERR || value != 0) begin
-      error($sformatf("read cut by rst_n answered %0d with 0x%08h, SLVERR and zero expected", response, value));
-    end
-
-    // a read offered during the reset is taken only after it, and sees the reset value
-    fork
-      begin
-        repeat (4) @(posedge clk);
-        lite_read(IRQ_ENABLE, value, response);
-        if (response != OKAY || value != 0) begin
-          error($sformatf("IRQ_ENABLE after rst_n answered %0d with 0x%08h, OKAY and zero expected", response,
-                          value));
-        end
-      end
-      begin
-        repeat (12) @(posedge clk);
-        @(posedge lite_clk);
-        #1;
-        rst_n = 1'b1;
-      end
-    join
-    wait_status(IDLE_BIT, "INIT after rst_n", 3000);
-
-    // a write cut by the reset, then a read in the first lite_clk cycle after the reset ends
-    write_responses_wanted++;
-    s_axil_awaddr <= IRQ_ENABLE;
-    s_axil_awvalid <= 1'b1;
-    s_axil_wdata <= 32'h3;
-    s_axil_wstrb <= 4'hF;
-    s_axil_wvalid <= 1'b1;
-    while (s_axil_awvalid || s_axil_wvalid) begin
-      @(posedge lite_clk);
-      if (s_axil_awready) s_axil_awvalid <= 1'b0;
-      if (s_axil_wready) s_axil_wvalid <= 1'b0;
-      #1;
-    end
-    rst_n = 1'b0;
-    wait_write_response(IRQ_ENABLE, response);
-    if (response != SLVERR) error($sformatf("write cut by rst_n answered %0d, SLVERR expected", response));
-    repeat (8) @(posedge clk);
-    @(posedge lite_clk);
-    #1;
-    rst_n = 1'b1;
-    @(posedge clk);
-    @(posedge lite_clk);
-    end_edge = lite_cycle;
-    lite_read(ID, value, response);
-    if (response != OKAY || value != ID_VALUE) begin
-      error($sformatf("ID read just after rst_n answered %0d with 0x%08h", response, value));
-    end
-    if (read_taken_edge - end_edge > 3) begin
-      error($sformatf("read offered when rst_n ended taken %0d lite_clk edges later", read_taken_edge - end_edge));
-    end
-    reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after the second rst_n");
+    release_with_write(1'b1, 32'h4, "write as rst_n ended");
+    reg_expect(IRQ_ENABLE, 32'h4, "IRQ_ENABLE written as rst_n ended");
 
     // normal operation, on a hub that is still in the line it was sending
-    wait_status(IDLE_BIT, "INIT after the second rst_n", 3000);
+    wait_status(IDLE_BIT, "INIT after the last rst_n", 3000);
     set_simple_geometry();
     shift_shadow = 5'(choose_shift(patterns, 800, 3));
     write_configuration();
@@ -553,7 +820,7 @@
     push_line(patterns, 803);
     push_line(patterns, 804);
     wait_hub_drained("lines after rst_n", 60000);
-    wait_slices(slices_since_start, "slices after rst_n");
+    wait_certain_slices("slices after rst_n");
     stop_engine("stop after rst_n");
     check_counters("after rst_n", cycle);
   endtask
@@ -563,7 +830,6 @@
     int patterns [4] = '{SMOOTH, SMOOTH, SMOOTH, SMOOTH};
     logic [31:0] value;
     logic [1:0] response;
-    longint release_edge;
     longint beats_before;
     longint beats_during;
     watchdog_cycles = 120000;
@@ -601,14 +867,8 @@
     beats_before = hub_beats_taken;
     fork
       begin
-        lite_read(IRQ_STATUS, value, response);
-        if (response != OKAY || !value[SLICE_IRQ]) begin
-          error($sformatf("IRQ_STATUS after lite_rst_n answered %0d with 0x%08h, SLICE expected", response, value));
-        end
-        if (read_taken_edge != release_edge + 3) begin
-          error($sformatf("read offered during lite_rst_n taken %0d lite_clk edges after the release, 3 expected",
-                          read_taken_edge - release_edge));
-        end
+        read_at_reset_end(IRQ_STATUS, value, "IRQ_STATUS read offered during lite_rst_n");
+        if (!value[SLICE_IRQ]) error($sformatf("IRQ_STATUS 0x%08h after lite_rst_n, SLICE expected", value));
       end
       begin
         repeat (6) begin
@@ -617,7 +877,6 @@
         end
         beats_during = hub_beats_taken - beats_before;
         if (beats_during == 0) error("no sample beat taken while lite_rst_n was low");
-        release_edge = lite_cycle;
         #1;
         lite_rst_n = 1'b1;
       end
@@ -626,26 +885,62 @@
     if (value != 32'h8 && value != 32'h9) error($sformatf("IRQ_ENABLE 0x%08h after a cut write", value));
     irq_enable_shadow = value[3:0];
 
-    // lite_rst_n alone with the port idle, then a read in the first lite_clk cycle after the reset ends
+    // a read cut by lite_rst_n gets no response; the reset released between lite_clk edges
+    read_responses_wanted++;
+    s_axil_araddr <= LINE_COUNT;
+    s_axil_arvalid <= 1'b1;
+    do @(posedge lite_clk); while (!s_axil_arready);
+    s_axil_arvalid <= 1'b0;
+    #1;
+    lite_rst_n = 1'b0;
+    read_responses_wanted--;
+    release_with_read(1'b0, 1'b1, 1'b0, "lite_rst_n after a cut read");
+
+    // lite_rst_n alone with the port idle, both ways of offering the first read
     @(posedge lite_clk);
     #1;
     lite_rst_n = 1'b0;
-    repeat (5) @(posedge lite_clk);
+    release_with_read(1'b0, 1'b0, 1'b0, "lite_rst_n with the port idle");
+    @(posedge lite_clk);
+    @(posedge clk);
     #1;
-    lite_rst_n = 1'b1;
+    lite_rst_n = 1'b0;
+    release_with_read(1'b0, 1'b0, 1'b1, "lite_rst_n between lite_clk edges");
     @(posedge lite_clk);
-    @(posedge lite_clk);
-    release_edge = lite_cycle;
-    lite_read(ID, value, response);
-    if (response != OKAY || value != ID_VALUE) error("ID read just after lite_rst_n failed");
-    if (read_taken_edge != release_edge + 1) begin
-      error($sformatf("read offered when lite_rst_n ended taken %0d lite_clk edges later, 1 expected",
-                      read_taken_edge - release_edge));
-    end
+    #1;
+    lite_rst_n = 1'b0;
+    release_with_write(1'b0, 32'h8, "write as lite_rst_n ended");
+    reg_expect(IRQ_ENABLE, 32'h8, "IRQ_ENABLE written as lite_rst_n ended");
     repeat (60) @(posedge lite_clk);
 
     wait_hub_drained("lines around lite_rst_n", 40000);
     wait_slices(4, "slices around lite_rst_n");
     stop_engine("stop after lite_rst_n");
     check_counters("after lite_rst_n", cycle);
+  endtask
+
+  // Cross-check with the reference model: its beats in, and its slices out bit for bit
+  task automatic run_model();
+    string case_path = "tests/cases/model_geometry.txt";
+    string beats_path = "tests/cases/model_beats.txt";
+    string slices_path = "tests/cases/model_slices.txt";
+    watchdog_cycles = 80000;
+    void'($value$plusargs("case=%s", case_path));
+    void'($value$plusargs("beats=%s", beats_path));
+    void'($value$plusargs("slices=%s", slices_path));
+    power_on_reset();
+    load_case(case_path);
+    load_slices(slices_path);
+    write_configuration();
+    check_config_readback("model configuration");
+    start_engine();
+    push_realign_beats(120);
+    load_beats(beats_path);
+    wait_hub_drained("model lines", 60000);
+    wait_slices(file_beats.size() / 512, "model slices", 20000);
+    stop_engine("stop after the model lines");
+    check_counters("model", cycle);
+    if (file_slices_compared != file_beats.size() / 512) begin
+      error($sformatf("%0d of %0d slices of the slice file compared", file_slices_compared, file_beats.size() / 512));
+    end
   endtask
