@@ -369,20 +369,35 @@ running domain sees only timed changes. No port takes a transfer while the logic
 Where requests meet
 -------------------
 
-================================================ ============================================================
-Case                                             Outcome
-================================================ ============================================================
-Two updates to one voxel in flight               Both are added; the bank forwards in-flight sums
-Updates to one voxel from several lanes          Order free; the sum is exact unless it saturates
-Saturating voxel with contributions of both signs Order free; the value depends on the order, the flag is set
-Retire read and update on one voxel              Cannot occur: dispatch holds rays for a half until it is clear
-Read and write waiting on the register port      The write is taken first
-START and STOP in one write                      START in IDLE, STOP in RUNNING or RECOVER, else ignored
-Event and W1C clear of its IRQ bit in one cycle  The bit stays set
-Configuration write outside IDLE                 SLVERR, no change
-Stop while ingress is between lines              Takes effect at once; no further beat is taken
-Framing error during a retirement                The retirement completes; both halves are then cleared
-Framing error in STOPPING                        The front end is flushed, the engine drains and goes to IDLE
-Beat taken in the cycle of a stop                It starts a line, which finishes before the stop
-Counter at 0xFFFF_FFFF                           Holds
-================================================ ============================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Case
+     - Outcome
+   * - Two updates to one voxel in flight
+     - Both are added; the bank forwards in-flight sums
+   * - Updates to one voxel from several lanes
+     - Order free; the sum is exact unless it saturates
+   * - Saturating voxel with contributions of both signs
+     - Order free; the value depends on the order, the flag is set
+   * - Retire read and update on one voxel
+     - Cannot occur: dispatch holds rays for a half until it is clear
+   * - Read and write waiting on the register port
+     - The write is taken first
+   * - START and STOP in one write
+     - START in IDLE, STOP in RUNNING or RECOVER, else ignored
+   * - Event and W1C clear of its IRQ bit in one cycle
+     - The bit stays set
+   * - Configuration write outside IDLE
+     - SLVERR, no change
+   * - Stop while ingress is between lines
+     - Takes effect at once; no further beat is taken
+   * - Framing error during a retirement
+     - The retirement completes; both halves are then cleared
+   * - Framing error in STOPPING
+     - The front end is flushed, the engine drains and goes to IDLE
+   * - Beat taken in the cycle of a stop
+     - It starts a line, which finishes before the stop
+   * - Counter at 0xFFFF_FFFF
+     - Holds

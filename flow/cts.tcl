@@ -140,6 +140,31 @@ report_stage 5_cts_before_repair
 # change from placement estimates to routed parasitics.
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint -verbose
+
+# Strings of repair buffers
+# repair_timing can string rebuffer cells of fanout one along a side path and then stall on it. We take
+# out each one that drives another and repair again. Given no names, or names that match nothing,
+# remove_buffers strips every buffer in the design, the clock tree too, so the list is checked first.
+set chained {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set output [[$inst findITerm X] getNet]
+  if {$output eq "NULL" || [llength [$output getBTerms]]} continue
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} { lappend loads [[$iterm getInst] getName] }
+  }
+  if {[llength $loads] == 1 && [string match rebuffer* [lindex $loads 0]]} { lappend chained [$inst getName] }
+}
+puts "rebuffer strings: [llength $chained] cells"
+if {[llength $chained]} {
+  set chained_cells [get_cells $chained]
+  if {[llength $chained_cells] != [llength $chained]} { error "rebuffer strings: [llength $chained_cells] of [llength $chained] names found" }
+  remove_buffers {*}$chained_cells
+  estimate_parasitics -placement
+  repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint -verbose
+}
+
 repair_timing -hold -hold_margin 0.1 -match_cell_footprint -verbose
 detailed_placement
 optimize_mirroring
