@@ -1,7 +1,7 @@
 Run 3: clock tree and global route
 ==================================
 
-Run: ``make grt THREADS=8`` in /work/main at commit e1029e0, with the removal of rebuffer strings added to
+Run: ``make grt THREADS=8`` in the working checkout at commit e1029e0, with the removal of rebuffer strings added to
 ``flow/cts.tcl`` and not yet committed, 2026-12-20 02:15 to 03:19 (log ``build/run3.log``, stage logs in
 ``build/flow/logs``). Make reran synthesis, floorplan, power grid, placement, clock tree (02:28 to 02:35) and
 global route (02:35 to 03:19). Synthesis gave 55,022 cells, of which 3,019 are buffers, 12,317 flip-flops and
