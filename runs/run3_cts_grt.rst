@@ -1,11 +1,11 @@
 Run 3: clock tree and global route
 ==================================
 
-Run: ``make grt THREADS=8`` in the working checkout at commit e1029e0, with the removal of rebuffer strings added to
-``flow/cts.tcl`` and not yet committed, 2026-12-20 02:15 to 03:19 (log ``build/run3.log``, stage logs in
-``build/flow/logs``). Make reran synthesis, floorplan, power grid, placement, clock tree (02:28 to 02:35) and
-global route (02:35 to 03:19). Synthesis gave 55,022 cells, of which 3,019 are buffers, 12,317 flip-flops and
-8 SRAMs. The die and core are those of run 2.
+Run: ``make grt THREADS=8`` in the working checkout at commit e1029e0, with the removal of rebuffer strings
+added to ``flow/cts.tcl`` and not yet committed, 2026-12-20 02:15 to 03:19 (log ``build/run3.log``, stage logs
+in ``build/flow/logs``). Make reran synthesis, floorplan, power grid, placement, clock tree (02:28 to 02:35)
+and global route (02:35 to 03:19). Synthesis gave 55,022 cells, of which 3,019 are buffers, 12,317 flip-flops
+and 8 SRAMs. The die and core are those of run 2.
 
 The design met setup and hold at both corners after the clock tree. Global routing had no overflow on any
 layer. After repair and antenna repair at global route, hold is met at both corners and setup is missed at one
@@ -53,8 +53,8 @@ Global route overflow per layer before repair, from ``build/flow/logs/6_grt.log`
 
 The router needed four of its extra iterations to reach zero. The incremental routes after repair reported no
 congestion (no GRT-0115, no congestion report written). The picture ``run3_grt.png`` is the routing congestion
-map of ``save_image`` after the same global route of run 3's ``5_cts.odb`` in a trial session
-(``build/flow/trial/run3/picture_cts.tcl``), reduced to 800 pixels. The SRAMs, whose area is blocked to
+map of ``save_image`` after a fresh global route of run 3's ``6_grt.odb`` with the flow's settings, in a trial
+session (``build/flow/trial/run3/picture.tcl``), reduced to 800 pixels. The SRAMs, whose area is blocked to
 routing, show full. The spine and the south strip, where the logic is, show the most use.
 
 Clock trees
