@@ -6,8 +6,7 @@ source flow/routing.tcl
 if {![grt::have_routes]} { error "6_grt.odb holds no global routes" }
 
 # Routing
-set route_args [list -output_drc $report_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1 \
-  -bottom_routing_layer Metal2 -top_routing_layer Metal5]
+set route_args [list -output_drc $report_dir/7_route_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 
 # Antennas

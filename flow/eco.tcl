@@ -66,8 +66,7 @@ dict for {name net} $changed {
 puts "ECO: [dict size $changed] nets to route again"
 global_route -end_incremental -congestion_report_file $report_dir/8_eco_congestion.rpt
 
-set route_args [list -output_drc $report_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1 \
-  -bottom_routing_layer Metal2 -top_routing_layer Metal5]
+set route_args [list -output_drc $report_dir/8_eco_drc.rpt -droute_end_iter 64 -verbose 1]
 detailed_route {*}$route_args
 set round 0
 while {[check_antennas] && $round < 3} {

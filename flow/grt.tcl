@@ -25,7 +25,20 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair_timing.rpt
 
 # Antennas
+# Diodes count against Liberty's fanout and capacitance limits, and run 3 put up to 24 on one buffer's net.
+# Electrical repair after each round splits such nets, and the antennas are checked again.
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+set round 0
+while {$round < 3} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -match_cell_footprint
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_antennas.rpt
+  if {![check_antennas]} break
+  repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+  incr round
+}
 check_placement -verbose
 check_antennas -report_file $report_dir/6_grt_antennas.txt
 global_connect

@@ -210,21 +210,49 @@ module ramp_filter (
     end
   end
 
+  // sum of partial products
+  // The four partial products are added a stage ahead of the accumulator, so the accumulate is a
+  // two-input add. The output credit covers the extra cycle, since outputs are eight cycles apart.
+  logic signed [32:0] term;
+  logic term_first;
+  logic term_last;
+  logic term_real;
+  logic [6:0] term_channel;
+  logic [1:0] term_tag;
+  logic term_parity;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term <= '0;
+      term_first <= 1'b0;
+      term_last <= 1'b0;
+      term_real <= 1'b0;
+      term_channel <= '0;
+      term_tag <= '0;
+      term_parity <= 1'b0;
+    end else begin
+      term <= $signed({10'd0, low_product[0]})
+            + $signed({10'd0, low_product[1]})
+            + $signed({{3{high_product[0][23]}}, high_product[0], 6'd0})
+            + $signed({{3{high_product[1][23]}}, high_product[1], 6'd0});
+      term_first <= product_first;
+      term_last <= product_last;
+      term_real <= product_real && !flush;
+      term_channel <= product_channel;
+      term_tag <= product_tag;
+      term_parity <= product_parity;
+    end
+  end
+
   // accumulate
   logic signed [32:0] accumulator;
   logic signed [32:0] accumulator_base;
-  logic signed [32:0] product_sum;
   logic sum_done;
   logic [6:0] sum_channel;
   logic [1:0] sum_tag;
   logic sum_parity;
 
-  assign accumulator_base = product_first ? 33'sd0 : accumulator;
-  assign product_sum = accumulator_base
-                     + $signed({10'd0, low_product[0]})
-                     + $signed({10'd0, low_product[1]})
-                     + $signed({{3{high_product[0][23]}}, high_product[0], 6'd0})
-                     + $signed({{3{high_product[1][23]}}, high_product[1], 6'd0});
+  assign accumulator_base = term_first ? 33'sd0 : accumulator;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -234,11 +262,11 @@ module ramp_filter (
       sum_tag <= '0;
       sum_parity <= 1'b0;
     end else begin
-      accumulator <= product_sum;
-      sum_done <= product_last && product_real && !flush;
-      sum_channel <= product_channel;
-      sum_tag <= product_tag;
-      sum_parity <= product_parity;
+      accumulator <= accumulator_base + term;
+      sum_done <= term_last && term_real && !flush;
+      sum_channel <= term_channel;
+      sum_tag <= term_tag;
+      sum_parity <= term_parity;
     end
   end
 
