@@ -119,7 +119,8 @@ $(FLOW)/9_final.gds: $(FLOW)/9_final.odb flow/gds.py
 # Hand-off views; each timing model is written in a session with its corner alone
 VIEWS := build/views
 VIEW_INPUTS := $(FLOW)/9_final.odb $(PARASITICS)/9_final_slow.spef $(SETTINGS) flow/views.tcl
-views: $(VIEWS)/backprojector.gds $(VIEWS)/backprojector.spef $(VIEWS)/backprojector_slow.lib $(VIEWS)/backprojector_fast.lib
+CORNERS := slow typ fast
+views: $(VIEWS)/backprojector.gds $(foreach corner,$(CORNERS),$(VIEWS)/backprojector_$(corner).lib $(VIEWS)/backprojector_$(corner).spef)
 $(VIEWS)/backprojector.sdc: $(VIEW_INPUTS) flow/constraints/func.sdc flow/constraints/block.sdc
 	@mkdir -p $(VIEWS)
 	VIEW=design $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $(LOGS)/views_design.log 2>&1 \
@@ -127,9 +128,9 @@ $(VIEWS)/backprojector.sdc: $(VIEW_INPUTS) flow/constraints/func.sdc flow/constr
 $(VIEWS)/backprojector_%.lib: $(VIEWS)/backprojector.sdc
 	VIEW=$* $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
 	  || (tail -20 $(LOGS)/views_$*.log; exit 1)
-$(VIEWS)/backprojector.spef: $(PARASITICS)/9_final_slow.spef
+$(VIEWS)/backprojector_%.spef: $(PARASITICS)/9_final_slow.spef
 	@mkdir -p $(VIEWS)
-	cp $< $@
+	cp $(PARASITICS)/9_final_$*.spef $@
 $(VIEWS)/backprojector.gds: $(FLOW)/9_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
@@ -187,9 +188,14 @@ ci: test check-floorplan-selftest place check-place check-floorplan signoff-earl
 signoff-early: $(FLOW)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.odb --out $(SIGNOFF_OUT)/early
 
-# Whole sign-off run on the final database; it takes hours
+# Whole sign-off run on the final database, and the own checks on the final netlist and trees. Every part
+# runs even when an earlier one fails. RECORD=--record renews runs/signoff.csv.
+FINAL_CHECKS := CHECK_ODB=$(FLOW)/9_final.odb CHECK_SPEF=$(PARASITICS)/9_final_CORNER.spef
 signoff: views
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT)/full
+	@status=0; \
+	$(MAKE) --no-print-directory -k check-scan check-reset-x measure $(FINAL_CHECKS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(RECORD) --out $(SIGNOFF_OUT)/full || status=1; \
+	exit $$status
 
 clean:
 	rm -rf $(FLOW)/*.v $(FLOW)/*.odb $(FLOW)/*.def $(FLOW)/*.gds $(FLOW)/*.json $(FLOW)/*.constr $(FLOW)/logs \

@@ -130,6 +130,12 @@ uncertainty of every path between the clocks. Without that bound the chip's cloc
 ``lite_clk`` late enough to break hold on the crossing paths while both the chip and the block sign off clean,
 because the chip times the macro from its Liberty model, which holds only port timing.
 
+Inside the block, the two trees are built to two figures, measured at the flip-flops' clock pins on the final
+database at the slow and fast corners without derates. The arrivals of one tree spread over at most 0.5 ns, so
+that skew takes no more than 5% of the ``clk`` period from setup. The mean arrival of ``lite_clk`` stays within
+0.15 ns of that of ``clk`` at both corners, so that the paths between the clocks need no more hold repair than
+those inside one clock. The SRAM clock pins hang on leaves of their own and are timed as any other pin.
+
 The register file sits in the core domain. The AXI4-Lite slave alone is in the ``lite_clk`` domain and passes
 each access to the core with a toggle handshake. Each reset is asserted asynchronously for its own domain and
 released through a two-stage synchronizer. The registers of the handshake, and the slave's ready outputs, have

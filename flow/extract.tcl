@@ -16,15 +16,14 @@ while {[gets $handle line] >= 0} {
 }
 close $handle
 
-# The kit's rules are nominal. Sign-off takes maximum RC at the slow corner and minimum at the fast one
+# The kit's rules are nominal, and serve the typical corner. Sign-off takes maximum RC at the slow corner and minimum at the fast one
 # as 1.12 and 0.88 times their capacitance, which the scaled C_UNIT of each copy gives.
 set rcx_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
 file mkdir $build_dir/parasitics
-set nominal $build_dir/parasitics/$checkpoint.spef
+set nominal $build_dir/parasitics/${checkpoint}_typ.spef
 write_spef $nominal
 foreach {corner scale} {slow 1.12 fast 0.88} {
   exec sed "0,/^\\*C_UNIT 1 PF/s//*C_UNIT $scale PF/" $nominal > $build_dir/parasitics/${checkpoint}_$corner.spef
 }
-file delete $nominal

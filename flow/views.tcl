@@ -35,6 +35,9 @@ if {$view eq "design"} {
 }
 
 # One corner per session: with both loaded, the fast model took the slow clock-to-output.
+set corner_libs(typ) [list \
+  $stdcell_dir/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+  $sram_dir/lib/${sram_cell}_typ_1p20V_25C.lib]
 define_corners $view
 foreach lib $corner_libs($view) { read_liberty -corner $view $lib }
 read_db $build_dir/9_final.odb

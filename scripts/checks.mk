@@ -49,23 +49,28 @@ check-reset-x-selftest: $(CHECK_NETLIST)
 
 # Targets that sign-off does not measure
 # The figures are written from the databases on every run, since CHECK_ODB may name an older file.
-.PHONY: $(CHECKS)/measure/floorplan.json $(CHECKS)/measure/database.json
+# CHECK_SPEF names a corner's extracted parasitics (CORNER in place of the corner); without it the clock
+# figures come from placement estimates.
+CHECK_SPEF ?=
+MEASURE_CORNERS := slow fast
+.PHONY: $(CHECKS)/measure/floorplan.json
 $(CHECKS)/measure/floorplan.json:
-	$(call measure_layout,$(FLOORPLAN_ODB),floorplan)
+	$(call measure_layout,$(FLOORPLAN_ODB),floorplan,slow,)
 
-$(CHECKS)/measure/database.json:
-	$(call measure_layout,$(CHECK_ODB),database)
+# A pattern rule is never used for a phony target, so these are made to run every time by FORCE instead.
+$(CHECKS)/measure/database_%.json: FORCE
+	$(call measure_layout,$(CHECK_ODB),database_$*,$*,$(subst CORNER,$*,$(CHECK_SPEF)))
 
 define measure_layout
 	@mkdir -p $(CHECKS)/measure
-	ODB=$(1) OUTPUT=$(CHECKS)/measure/$(2).json THREADS=$(CHECK_THREADS) $(OPENROAD) -no_splash -no_init \
-	  -threads $(CHECK_THREADS) -exit scripts/measure_layout.tcl > $(CHECKS)/measure/$(2).log 2>&1 \
+	ODB=$(1) OUTPUT=$(CHECKS)/measure/$(2).json CORNER=$(3) SPEF=$(4) THREADS=$(CHECK_THREADS) $(OPENROAD) -no_splash \
+	  -no_init -threads $(CHECK_THREADS) -exit scripts/measure_layout.tcl > $(CHECKS)/measure/$(2).log 2>&1 \
 	  || (tail -20 $(CHECKS)/measure/$(2).log; exit 1)
 endef
 
-measure: $(CHECKS)/measure/floorplan.json $(CHECKS)/measure/database.json
+measure: $(CHECKS)/measure/floorplan.json $(foreach corner,$(MEASURE_CORNERS),$(CHECKS)/measure/database_$(corner).json)
 	$(PYTHON) scripts/measure_targets.py --floorplan $(CHECKS)/measure/floorplan.json \
-	  --database $(CHECKS)/measure/database.json --netlist $(SYNTH_NETLIST)
+	  --database $(foreach corner,$(MEASURE_CORNERS),$(CHECKS)/measure/database_$(corner).json) --netlist $(SYNTH_NETLIST)
 
 # The floorplan database has no tree, the case netlist has two stages too many, and the utilization
 # target is set 10 points off.

@@ -4,7 +4,9 @@ set_thread_count $::env(THREADS)
 set odb $::env(ODB)
 set output $::env(OUTPUT)
 
-foreach lib $corner_libs(slow) {
+# One corner a session, so that no figure mixes the corners' delays
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+foreach lib $corner_libs($corner) {
   read_liberty $lib
 }
 read_db $odb
@@ -80,10 +82,14 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Clock arrivals at the slow corner without derates, on placement-estimated parasitics
+# Clock arrivals without derates, on extracted parasitics where given, else on placement estimates
 unset_timing_derate
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
 set trees {}
 foreach clock {clk lite_clk} {
   set arrivals {}
@@ -104,7 +110,7 @@ foreach clock {clk lite_clk} {
 
 set handle [open $output w]
 puts $handle "{"
-puts $handle [format {  "database": "%s",} $odb]
+puts $handle [format {  "database": "%s", "corner": "%s",} $odb $corner]
 puts $handle [format {  "die_um": [%.3f, %.3f, %.3f, %.3f],} \
   [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 puts $handle [format {  "core_um": [%.3f, %.3f, %.3f, %.3f],} \

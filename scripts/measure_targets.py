@@ -47,6 +47,7 @@ def outline(floorplan, database, arguments):
 
 
 def clock_trees(database, arguments):
+    corner = database.get("corner", "slow")
     trees = database["clocks"]
     built = {}
     for clock in ("clk", "lite_clk"):
@@ -55,13 +56,13 @@ def clock_trees(database, arguments):
         if not built[clock]:
             row(f"{clock} tree", f"not built: a clock net drives {tree['largest_fanout']} pins", "built", False)
             continue
-        row(f"{clock} insertion delay ({tree['sinks']} flops)",
+        row(f"{clock} insertion delay, {corner} ({tree['sinks']} flops)",
             f"{tree['mean_ns']:.3f} ns ({tree['min_ns']:.3f} to {tree['max_ns']:.3f})", "-", None)
-        row(f"{clock} skew", f"{tree['max_ns'] - tree['min_ns']:.3f} ns", f"<= {arguments.skew:.3f} ns",
+        row(f"{clock} skew, {corner}", f"{tree['max_ns'] - tree['min_ns']:.3f} ns", f"<= {arguments.skew:.3f} ns",
             tree["max_ns"] - tree["min_ns"] <= arguments.skew)
     if all(built.values()):
         difference = trees["lite_clk"]["mean_ns"] - trees["clk"]["mean_ns"]
-        row("insertion delay lite_clk - clk", f"{difference:+.3f} ns", f"+- {arguments.balance:.3f} ns",
+        row(f"insertion delay lite_clk - clk, {corner}", f"{difference:+.3f} ns", f"+- {arguments.balance:.3f} ns",
             abs(difference) <= arguments.balance)
 
 
@@ -80,19 +81,21 @@ def latency(netlist, arguments):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--floorplan", required=True, help="measure_layout.tcl's JSON of the floorplan database")
-    parser.add_argument("--database", required=True, help="measure_layout.tcl's JSON of the placed or final database")
+    parser.add_argument("--database", required=True, nargs="+",
+                        help="measure_layout.tcl's JSON of the placed or final database, one for each corner")
     parser.add_argument("--netlist", required=True, help="synthesized netlist for the latency")
     parser.add_argument("--utilization", type=float, default=0.46)
     parser.add_argument("--utilization-tolerance", type=float, default=0.02)
     parser.add_argument("--aspect-tolerance", type=float, default=0.005)
-    parser.add_argument("--skew", type=float, default=0.3)
-    parser.add_argument("--balance", type=float, default=0.1)
+    parser.add_argument("--skew", type=float, default=0.5)
+    parser.add_argument("--balance", type=float, default=0.15)
     parser.add_argument("--latency", type=int, default=7)
     arguments = parser.parse_args()
 
-    sections = (("outline", lambda: outline(read(arguments.floorplan), read(arguments.database), arguments)),
-                ("clock trees", lambda: clock_trees(read(arguments.database), arguments)),
-                ("latency", lambda: latency(arguments.netlist, arguments)))
+    sections = [("outline", lambda: outline(read(arguments.floorplan), read(arguments.database[0]), arguments))]
+    for path in arguments.database:
+        sections.append((f"clock trees of {path}", lambda path=path: clock_trees(read(path), arguments)))
+    sections.append(("latency", lambda: latency(arguments.netlist, arguments)))
     for name, section in sections:
         try:
             section()
