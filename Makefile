@@ -27,7 +27,8 @@ all: place
 SETTINGS := flow/settings.tcl
 OPEN := $(SETTINGS) flow/open.tcl
 SDC := flow/rc.tcl flow/constraints/flow.sdc flow/constraints/block.sdc
-SYNTH_INPUTS := $(RTL_FILES) $(wildcard $(DESIGN_JSON)) $(SETTINGS) flow/synth.tcl flow/synth_units.py
+# design.json counts only through its file list, so that a new bench run does not resynthesize
+SYNTH_INPUTS := $(RTL_FILES) flow/rtl_files.py $(SETTINGS) flow/synth.tcl flow/synth_units.py
 FLOORPLAN_INPUTS := $(FLOW)/1_synth.v $(OPEN) flow/floorplan.tcl
 PDN_INPUTS := $(FLOW)/2_floorplan.odb $(OPEN) flow/pdn.tcl
 PLACE_INPUTS := $(FLOW)/3_pdn.odb $(OPEN) $(SDC) flow/place.tcl flow/scan_chains.tcl flow/clock_source.tcl

@@ -45,7 +45,7 @@ proc split_clock_fanout {limit} {
       set x [expr {[tcl::mathop::+ {*}[lmap load $members { lindex $load 0 }]] / [llength $members]}]
       set y [expr {[tcl::mathop::+ {*}[lmap load $members { lindex $load 1 }]] / [llength $members]}]
       set name "[$net getName]_split_$group"
-      set buffer [odb::dbInst_create $block $master $name]
+      set buffer [odb::dbInst_create $block $master ${name}_buffer]
       set branch [odb::dbNet_create $block $name]
       $branch setSigType CLOCK
       [$buffer findITerm A] connect $net
@@ -138,7 +138,7 @@ report_stage 5_cts_before_repair
 # Timing repair at both corners
 # The SRAM inputs need 0.85 ns of hold at the slow corner, which delay cells give. The margin covers the
 # change from placement estimates to routed parasitics.
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.1 -repair_tns 100 -match_cell_footprint -verbose
 
 # Strings of repair buffers
@@ -166,6 +166,9 @@ if {[llength $chained]} {
 }
 
 repair_timing -hold -hold_margin 0.1 -match_cell_footprint -verbose
+
+# Hold buffers at the SRAM inputs are delay cells of weak drive, and some drive long wires.
+repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -43,6 +43,7 @@ repair_design -match_cell_footprint
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
   -match_cell_footprint -verbose
 repair_timing -hold -hold_margin 0.04 -skip_pin_swap -skip_buffer_removal -match_cell_footprint -verbose
+repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
 detailed_placement
 foreach inst $locked {
   if {![catch {$inst getName}]} { $inst setPlacementStatus PLACED }

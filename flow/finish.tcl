@@ -2,6 +2,18 @@
 source flow/open.tcl
 read_db $build_dir/8_eco.odb
 
+# Cells named as nets
+# Yosys takes a netlist in which a cell and a net share a name for an error. The tree stage names its split
+# buffers after their nets, so each such cell takes a suffix here.
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] ne "NULL"} {
+    $inst rename ${name}_buffer
+    puts "renamed $name"
+  }
+}
+
 # Plain fill only: the kit's decap cells break M1.b beside some cells.
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect

@@ -12,7 +12,7 @@ estimate_parasitics -global_routing
 report_stage 6_grt_before_repair
 
 # Repair on global-route parasitics
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair_design.rpt
@@ -20,6 +20,7 @@ global_route -end_incremental -congestion_report_file $report_dir/6_grt_congesti
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin 0.05 -repair_tns 100 -match_cell_footprint -verbose
 repair_timing -hold -hold_margin 0.08 -match_cell_footprint -verbose
+repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_repair_timing.rpt
@@ -32,7 +33,7 @@ set round 0
 while {$round < 3} {
   estimate_parasitics -global_routing
   global_route -start_incremental
-  repair_design -match_cell_footprint
+  repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
   detailed_placement
   global_route -end_incremental -congestion_report_file $report_dir/6_grt_congestion_antennas.rpt
   if {![check_antennas]} break

@@ -10,12 +10,48 @@ read_sdc flow/constraints/flow.sdc
 set_routing_layers -signal $routing_layers
 global_placement -density 0.55 -routability_driven -timing_driven -pad_left 1 -pad_right 1
 
+# Read data registers at the SRAM pins
+# Global placement pulls each read data register toward its loads at the channel mouth, up to 300 um from
+# the macro's DOUT pin, which allows 64 fF. The register goes back into the band of rows just outside the
+# pin edge, level with its pin, and legalization finds it a site there.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_clearance [expr {round(15.0 * $dbu)}]
+set moved 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $sram_cell} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![string match *_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+      set y [expr {[$box yMin] - $pin_clearance}]
+    } else {
+      set y [expr {[$box yMax] + $pin_clearance}]
+    }
+    foreach load [[$iterm getNet] getITerms] {
+      set register [$load getInst]
+      if {![$load isInputSignal] || [[$register getMaster] getName] ni [list $flop_cell $scan_flop_cell]} continue
+      $register setLocation $x $y
+      incr moved
+    }
+  }
+}
+puts "read data registers moved to their pins: $moved"
+
 # Scan chains by location
 source flow/scan_chains.tcl
 
+# Port buffers
+# Every port meets one buffer, so the chip sees one known pin load and drive. Clock ports are left to
+# the tree.
+buffer_ports -inputs -outputs
+
 # Electrical repair and legalization
+# The margins cover the step from placement estimates to extracted wires at the slow corner, whose
+# capacitance is 1.12 times nominal.
 estimate_parasitics -placement
-repair_design -match_cell_footprint
+repair_design -match_cell_footprint -slew_margin 20 -cap_margin 20
 detailed_placement
 optimize_mirroring
 check_placement -verbose
