@@ -73,7 +73,9 @@
       "+test=control",
       "+test=reset_core",
       "+test=reset_lite",
-      "+test=model"
+      "+test=model",
+      "+test=retire",
+      "+test=drain"
     ]
   },
   "spec": "doc/interface.rst",

@@ -37,7 +37,9 @@ by their plusargs (``test=NAME``).
      - serious
      - ``LANE_REQUEST_CYCLES`` counts every lane-cycle with a request, held cycles included. Retirement uses idle
        slots and holds a bank only when it lags.
-     - ``test=workload`` prints the grant figure; ``test=counters`` checks counters against a hand count
+     - ``test=workload`` prints the grant figure. Every run compares the line, slice and update counters with
+       the bench's own count, but checks ``LANE_REQUEST_CYCLES`` only against ``GRANTS``. No test counts the
+       held lane-cycles by hand, so this finding's test is a miss.
    * - R4
      - After ``rst_n`` alone the slave still held its request toggle and the core, with its acknowledge reset,
        performed the last write again. ``lite_rst_n`` alone was the mirror case.

@@ -1,6 +1,9 @@
 Bench and mutants
 =================
 
+First run
+---------
+
 Run: ``make test`` in a clean clone of commit c216f59, 2026-12-20 03:07 to 03:22, which runs the model tests
 and ``signoff run signoff/backprojector.toml --only lock,design,bench,mutants``.
 
@@ -12,31 +15,118 @@ The model tests passed (47 in 6 s). Every one of the ten bench runs passed, and 
    all      90 % (at least 85), 27 of 30 caught (3 others proved equivalent)
    control  90 % (at least 70), 18 of 20 caught
 
-Five mutants survived. None has a better test yet, so each stands here as an open weakness of the bench.
+Five mutants survived: 4, 10, 20, 96 and 101, described below.
+
+New runs
+--------
+
+Two runs were added to the bench, and one check was changed.
+
+``test=retire`` first aims the tag 1 and tag 2 views of three lines at the anti-diagonal x + y = 64, so
+that the updates of all six lanes go to banks 0 and 1. The slice that a tag 1 view completes then ends with
+updates waiting in the request queues behind those of the other half, and it retires while the next view
+saturates the same two banks. Every slice is compared with the model, and the run fails unless the grants stay
+below 0.7 per lane-cycle with a request, which shows that the queues filled (0.475 in the run below). It then
+retires two slices at ``SHIFT`` 0, where a full-scale impulse drives voxels past both clamps of the conversion,
+and fails unless both clamps and the range between them are reached. No run had reached the upper clamp before.
+
+``test=drain`` stops the engine in the middle of a line whose rays are all skipped. The lanes stay idle, so
+when the line ends its last samples are still in ingress, the filter and dispatch, and the stop must wait for
+them. After the stop every view is given a real fan and the engine is started again, so a sample left behind
+would add a ray to the first slices after the start. The run failed as expected in a scratch copy of the
+testbench that forced the band controller's front-end busy flag low.
+
+``test=reset_lite`` required a sample beat to be taken during a twelve-cycle ``lite_rst_n``. The filter takes at
+most one beat every 32 cycles, and after the filter gained a pipeline stage (commit 5b63da0) the window fell
+between two beats even without a mutant. The run now holds the reset until a beat has been taken, for at
+least six and at most 1,000 ``lite_clk`` cycles.
+
+Second run
+----------
+
+Run: ``signoff run signoff/backprojector.toml -j 3 --only lock,design,bench,mutants --out build/cov/mut1``
+on the RTL of commit 5b63da0 with the bench above, 2026-12-20 05:21 to 05:38::
+
+   PASS  bench        16 of 16 items passed, 356 s
+   PASS  mutants      2 of 2 items passed, 1036 s
+   all      86.667 % (at least 85), 26 of 30 caught (3 others proved equivalent)
+   control  90 % (at least 70), 18 of 20 caught (0 others proved equivalent)
+
+The five survivors of the first run were drawn again under the same numbers, and number 13 joined them. The
+twelve runs took 10.7 s of simulation, and the sustained run again printed 12,256 line cycles and 0.856 grants
+per lane.
+
+======== ================== ================== =================================
+Run      All (of 30)        Control (of 20)    Survivors
+======== ================== ================== =================================
+First    27 caught          18 caught          4, 10, 20, 96, 101
+Second   26 caught          18 caught          4, 10, 13, 20, 96, 101
+======== ================== ================== =================================
+
+Survivors
+---------
+
+None of the new runs catches a survivor. The sustained run was repeated with each of them on the mutated
+netlist of the second run (``build/cov/mut1/mutants/bench0``), and for each we worked out why the ports cannot
+show it, or show it only as a few cycles of timing that the specification leaves free.
 
 .. list-table::
    :header-rows: 1
-   :widths: 8 46 46
+   :widths: 8 30 62
 
    * - Number
      - Change
-     - Likely reason, not verified
+     - Why no run catches it
    * - 4
-     - one bank's ``holds_half`` left out of the OR that the band controller reads
-     - Retirement starts a few cycles early, and the bank's forwarding still lands the late update before the retire pointer reaches it
+     - one stage of the OR that gathers the banks' pipeline claims drops the half 0 claims of the banks before
+       it
+     - Retirement may start while an update of the slice is still in a bank pipeline. The pipeline is in order
+       and forwards the three operations ahead of each read, and a retire read only enters it behind every
+       update already there, so the retired voxel includes the update. Only the start of retirement moves, by a
+       few cycles. The sustained run's counters are unchanged.
    * - 10
-     - the divider's ``out_ready`` held low while its result waits
-     - It costs dispatch cycles only. The counters move by about 0.2%, and no run bounds them that tightly
+     - the divider loads a new division only while the start stage can take its result
+     - Dispatch stays ahead of the lanes, which need about 21 cycles per ray at six lanes. A line of skipped
+       rays takes 8,192 cycles, 16 per ray, with or without the mutant (the slices' spacing in
+       ``test=stalls``). The sustained run's longest line interval is 12,240 cycles instead of 12,256, and no
+       limit of the specification lies near either.
+   * - 13
+     - bank 7's grant pointer moves on every cycle, accepted or not
+     - It changes only the order in which bank 7 serves the lanes, which the specification leaves free. The
+       sustained run drops from 0.856 to 0.804 grants per lane and rises from 12,256 to 12,728 line cycles,
+       still within the requirement's 0.8 and 14,667. On the RTL before commit 5b63da0 it fails the old
+       ``test=reset_lite`` only through its twelve-cycle window, in which it took no beat (the mutated netlist
+       of the mutation run in ``build/tb2/mut`` with the previous bench). Without a mutant that window is now
+       missed as well.
    * - 20
-     - a queue's ``holds_half`` reports half 0 for every entry
-     - Retirement of half 1 can start early in the same way as number 4
+     - lane 1's queues claim half 0 for every entry they hold
+     - The extra claim can only postpone the retirement of half 0, never start it early, and the specification
+       bounds retirement only through the line budget. Neither the sustained run's counters nor the slice times
+       of ``test=retire`` changed.
    * - 96
-     - the band controller ignores beats still in ingress and the filter when it decides the front end has drained
-     - No stop or recovery in the runs leaves beats there at the moment of the decision
+     - the band controller ignores beats in ingress and the filter when it decides that the front end has
+       drained
+     - Dispatch hands out a block of 16 channels in its spreading order, and the block that ends at channel 127
+       cannot complete before the filter has produced channel 127. Ingress holds at most two beats, so whenever
+       ingress or the filter still hold part of a line after its end, dispatch holds samples too and the
+       remaining term keeps the flag high. A framing error flushes ingress, the filter and dispatch before the
+       settle count that it starts runs out. ``test=drain`` catches a stop that ignores the whole front end.
    * - 101
-     - the core reset synchronizer bypassed as if in test mode
-     - The bypass changes only the two clock edges at which the core leaves reset, which no run resolves
+     - the core reset synchronizer's asynchronous output bypassed as if in test mode
+     - The core then leaves reset at the release of ``rst_n`` instead of two ``clk`` edges later, while the
+       slave still follows the synchronized copy, so the register port opens at the specified edge. The only
+       change is that INIT ends two cycles earlier, and the specification fixes neither the length of INIT to
+       the cycle nor the cycle at which a register read samples ``STATUS``.
 
-Numbers 4 and 20 point at a real gap: no run holds an update of the retiring half in a queue for long enough
-that an early retirement would miss it. A run that stalls one bank's grants around the end of the tag 1 view
-would catch both.
+Weaknesses
+----------
+
+Retirement reads and clears take only cycles in which the crossbar leaves a bank's slot empty, so an update
+that waits in a request queue is nearly always written before the sweep reaches its word. In a scratch copy of
+the testbench that forced the queues' half claims low, so that a retirement could start with updates of its
+slice still queued, every run passed, ``test=retire`` with its two saturated banks included, and so did a
+variant whose tag 1 rays all end at the low-address corner of the slice. The bench therefore cannot show
+that the queue claims work, and the bank claims are redundant behind the in-order bank pipeline.
+
+The score over all modules passes with no mutant to spare. The first run had one to spare, which went with the
+accidental catch of number 13.

@@ -72,3 +72,9 @@ output_ns = [0.0, 10.0]
 name = "irq"
 modes = ["shift"]
 output_ns = [0.0, 5.0]
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "band_control"
+text = ["default: begin"]
+reason = "the engine state only takes its five named one-hot codes and a half state its three named codes, so no input reaches the default arm of either case"

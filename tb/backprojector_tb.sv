@@ -967,6 +967,7 @@ module backprojector_tb;
   longint slice_end_cycle = 0;
   longint voxels_known = 0;
   longint voxels_visible = 0;
+  longint voxels_at_top = 0;
   logic [128:0] held_beat;
   bit beat_was_held = 1'b0;
   logic [127:0] received_beats [512];
@@ -1053,6 +1054,7 @@ module backprojector_tb;
       if (slice.low[index] != slice.high[index]) continue;
       voxels_known++;
       if (slice.low[index] > 0 && slice.low[index] < 65535) voxels_visible++;
+      if (slice.low[index] == 65535) voxels_at_top++;
     end
     if (file_beats.size() != 0) compare_file_slice(slice);
     $display("NOTE cycle %0d: %s received, %0d voxels wrong", cycle, slice.label, wrong);
@@ -1496,6 +1498,8 @@ module backprojector_tb;
       "reset_core": run_reset_core();
       "reset_lite": run_reset_lite();
       "model": run_model();
+      "retire": run_retire();
+      "drain": run_drain();
       default: error($sformatf("unknown test %s", test_name));
     endcase
     drop_optional_slices();

@@ -871,7 +871,8 @@
         if (!value[SLICE_IRQ]) error($sformatf("IRQ_STATUS 0x%08h after lite_rst_n, SLICE expected", value));
       end
       begin
-        repeat (6) begin
+        // The filter takes at most one beat every 32 clk cycles, so the reset is held until the engine has taken one
+        for (int edges = 0; edges < 6 || (hub_beats_taken == beats_before && edges < 1000); edges++) begin
           @(posedge lite_clk);
           if (irq !== 1'b1) error("irq changed during lite_rst_n");
         end
@@ -943,4 +944,122 @@
     if (file_slices_compared != file_beats.size() / 512) begin
       error($sformatf("%0d of %0d slices of the slice file compared", file_slices_compared, file_beats.size() / 512));
     end
+  endtask
+
+  // Every ray of this view runs along the anti-diagonal x + y = 64, so all its updates go to banks 0 and 1
+  function automatic void set_view_diagonal(int v);
+    set_view(v, -200.0, 264.0, 100.0, -36.0, 1.0 / 1024.0, 1.0 / 1024.0);
+  endfunction
+
+  // Retirement while two banks are saturated, then the conversion's clamps at SHIFT 0. In the first part the tag 1
+  // and tag 2 views aim all six lanes at two banks, so the slice completed by the tag 1 view ends with updates
+  // queued behind those of the other half, and its retirement overlaps the tag 2 view's updates to those banks.
+  task automatic run_retire();
+    int patterns [4] = '{SMOOTH, SMOOTH, SMOOTH, SMOOTH};
+    logic [31:0] grants;
+    logic [31:0] requests;
+    longint clamped_low;
+    watchdog_cycles = 160000;
+    power_on_reset();
+    set_fan_below(0);
+    set_view_diagonal(1);
+    set_view_diagonal(2);
+    set_fan_left(3);
+    set_ramp_coefficients();
+    shift_shadow = 5'(choose_shift(patterns, 1000, 3));
+    write_configuration();
+    start_engine();
+    push_realign_beats(110);
+    for (int n = 0; n < 3; n++) push_line(patterns, 1000 + n);
+    wait_hub_drained("lines with two busy banks", 100000);
+    wait_slices(3, "slices with two busy banks", 40000);
+    stop_engine("stop after the lines with two busy banks");
+    check_counters("two busy banks", cycle);
+
+    // Two of the four views can use only two banks, which caps their grants at a third per lane. A higher figure
+    // means that the queues never filled.
+    reg_read(GRANTS, grants);
+    reg_read(LANE_REQUEST_CYCLES, requests);
+    $display("NOTE: two busy banks, %0d grants in %0d lane request cycles", grants, requests);
+    if (real'(grants) > 0.7 * real'(requests)) begin
+      error($sformatf("two busy banks: %0d grants in %0d lane request cycles, the queues cannot have filled", grants,
+                      requests));
+    end
+
+    // With SHIFT 0 the impulse of 65535 drives voxels far past both clamps, and the small samples of the other
+    // views leave most voxels between them
+    set_fan_below(0);
+    set_fan_left(1);
+    set_fan_below(2);
+    set_fan_left(3);
+    shift_shadow = 5'd0;
+    write_configuration();
+    voxels_known = 0;
+    voxels_visible = 0;
+    voxels_at_top = 0;
+    start_engine();
+    push_realign_beats(120);
+    push_line('{IMPULSES, SPARSE_SMALL, SPARSE_SMALL, SPARSE_SMALL}, 1010);
+    push_line('{IMPULSES, SPARSE_SMALL, SPARSE_SMALL, SPARSE_SMALL}, 1011);
+    wait_hub_drained("lines at SHIFT 0", 40000);
+    wait_slices(2, "slices at SHIFT 0");
+    stop_engine("stop after the lines at SHIFT 0");
+    check_counters("SHIFT 0", cycle);
+    clamped_low = voxels_known - voxels_visible - voxels_at_top;
+    $display("NOTE: SHIFT %0d, %0d known voxels, %0d at 65535, %0d between the clamps, %0d at or below 0", shift_shadow,
+             voxels_known, voxels_at_top, voxels_visible, clamped_low);
+    if (voxels_at_top < 100 || clamped_low < 100 || voxels_visible < 1000) begin
+      error("SHIFT 0: the slices do not reach both clamps and the range between them");
+    end
+  endtask
+
+  // A stop takes effect only once the front end has drained. Every ray of the first lines is skipped, so the lanes
+  // stay idle, and when the stopped line ends its last beats are still in ingress, the filter and dispatch. After
+  // the stop every view gets a real fan, so a sample left behind would become a ray in the slices after the next
+  // start.
+  task automatic run_drain();
+    int patterns [4] = '{SMOOTH, SMOOTH, SMOOTH, SMOOTH};
+    int samples [CHANNELS];
+    logic [31:0] value;
+    watchdog_cycles = 100000;
+    power_on_reset();
+    for (int v = 0; v < 4; v++) set_view_skipped(v);
+    set_ramp_coefficients();
+    write_configuration();
+    start_engine();
+    push_realign_beats(120);
+    push_line(patterns, 1100);
+    make_samples(SMOOTH, 11010, samples);
+    push_view(samples, 0);
+    push_view(samples, 1);
+    push_view(samples, 2, 6);
+    wait_hub_drained("first part of line 1");
+    model_stop();
+    reg_write(CTRL, 32'h2);
+    read_status(value);
+    if (!value[STOPPING_BIT]) error($sformatf("STATUS 0x%02h after a stop mid-line, STOPPING expected", value));
+    push_view(samples, 2, 32, 31, -1, 0, 6);
+    push_view(samples, 3);
+    wait_status(IDLE_BIT, "stop with skipped rays", 20000);
+    check_slices_left("stop with skipped rays");
+    if (model_state != M_IDLE) error("engine idle before the line with the stop was finished");
+    reg_read(IRQ_STATUS, value);
+    if (!value[STOPPED_IRQ]) error("IRQ_STATUS.STOPPED not set after a stop");
+    wait_slices(2, "empty slices up to the stop");
+    check_counters("stop with skipped rays", cycle);
+
+    set_fan_below(0);
+    set_fan_left(1);
+    set_fan_below(2);
+    set_fan_left(3);
+    shift_shadow = 5'(choose_shift(patterns, 1110, 3));
+    write_configuration();
+    start_engine();
+    push_realign_beats(100);
+    push_line(patterns, 1110);
+    push_line(patterns, 1111);
+    wait_hub_drained("lines after the stop", 40000);
+    wait_slices(2, "slices after the stop");
+    stop_engine("stop after the real fans");
+    check_counters("after the stop with skipped rays", cycle);
   endtask
