@@ -16,8 +16,11 @@ View                        Contents
 ``backprojector.lef``       abstract: outline, pins, obstructions on Metal1 to Metal5
 ``backprojector.v``         scan-inserted netlist
 ``backprojector_slow.lib``  timing model at slow_1p08V_125C
+``backprojector_typ.lib``   timing model at typ_1p20V_25C
 ``backprojector_fast.lib``  timing model at fast_1p32V_m40C
-``backprojector.spef``      parasitics at the slow corner, maximum RC
+``backprojector_slow.spef`` parasitics for the slow corner, 1.12 times nominal capacitance
+``backprojector_typ.spef``  parasitics for the typical corner, nominal
+``backprojector_fast.spef`` parasitics for the fast corner, 0.88 times nominal capacitance
 ``backprojector.sdc``       the functional-mode constraints used for sign-off
 =========================== ===========================================================
 
