@@ -175,7 +175,7 @@ test-model:
 	$(PYTHON) -m pytest -q model/tests
 
 test-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 test: test-model test-bench
 

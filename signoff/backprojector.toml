@@ -2,6 +2,8 @@
 include = "signoff/backprojector.limits.toml"
 design = "design.json"
 patience = 4
+# lite_clk is divided from clk outside the block, edge-aligned, and timed with it
+related_clocks = [["clk", "lite_clk"]]
 
 [files]
 synth = "build/flow/1_synth.v"
@@ -24,6 +26,26 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# Resets
+# Each reset is released through the two-stage synchronizer of its domain; the srst chains carry its
+# synchronous clear of the handshake registers. In test mode scan controls the resets, which func does not see.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "lite_rst_n"]
+modes = ["func"]
+reason = "asynchronous active-low reset inputs, asserted at once and released through two-stage synchronizers"
+
+# Ports that the specification fixes
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register port answers OKAY (0) or SLVERR (2) only, so bit 0 of each response is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "registers are whole 32-bit words, so the byte offset of a register address is ignored"
 
 [power]
 workload = "test=workload"
