@@ -229,6 +229,62 @@ module backprojector_tb;
     return rise_cycle > fall_cycle + 2;
   endfunction
 
+  // lite_clk edges seen up to the last release of a reset
+  longint release_lite_cycle = 0;
+
+  function automatic void release_reset(bit core, bit lite);
+    release_lite_cycle = lite_cycle;
+    if (core) rst_n = 1'b1;
+    if (lite) lite_rst_n = 1'b1;
+  endfunction
+
+  // The reset ends at the second edge of its own clock after the release, the slave becomes ready at the next
+  // lite_clk edge and takes an access at the one after. That is lite_clk edge 3 after the release of rst_n alone
+  // and edge 4 after the release of lite_rst_n, in every phase of either clock. The monitor notes the edge of a
+  // taken access as the count of lite_clk edges before it.
+  function automatic void check_taken_edge(longint taken_before, int expected, string what);
+    longint seen = taken_before + 1 - release_lite_cycle;
+    if (seen != expected) begin
+      error($sformatf("%s: access taken at lite_clk edge %0d after the release, expected edge %0d", what, seen,
+                      expected));
+    end
+  endfunction
+
+  // From the fall of rst_n until the next start the engine is in reset, INIT or IDLE. Neither stream may move,
+  // and irq stays low because every IRQ_STATUS bit is clear. irq is allowed one clk edge to follow the reset.
+  bit core_quiet = 1'b1;
+  bit core_quiet_reported = 1'b0;
+
+  always @(negedge clk) begin
+    if (monitors_on && core_quiet && !core_quiet_reported) begin
+      bit irq_due;
+      irq_due = rst_n || core_edges_in_reset > 0;
+      if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0 || (irq_due && irq !== 1'b0)) begin
+        error($sformatf("s_axis_tready %b, m_axis_tvalid %b, irq %b between rst_n and the next start (%s)",
+                        s_axis_tready, m_axis_tvalid, irq,
+                        rst_n ? $sformatf("%0d clk edges after rst_n rose", core_high_edges) : "rst_n low"));
+        core_quiet_reported = 1'b1;
+      end
+    end
+  end
+
+  // lite_rst_n drops the slave's ready and valid outputs at once, and they stay low while it is asserted
+  function automatic void check_lite_outputs_low(string when);
+    if ({s_axil_awready, s_axil_wready, s_axil_arready, s_axil_bvalid, s_axil_rvalid} !== 5'b0) begin
+      error($sformatf("awready %b, wready %b, arready %b, bvalid %b, rvalid %b %s", s_axil_awready, s_axil_wready,
+                      s_axil_arready, s_axil_bvalid, s_axil_rvalid, when));
+    end
+  endfunction
+
+  always @(negedge lite_rst_n) begin
+    #1;
+    if (monitors_on) check_lite_outputs_low("just after lite_rst_n fell");
+  end
+
+  always @(negedge clk) begin
+    if (monitors_on && !lite_rst_n) check_lite_outputs_low("while lite_rst_n is asserted");
+  end
+
   // The port is observed at the clk falling edge just before each lite_clk rising edge. At the rising edge
   // itself, the simulator may already show what the master tasks drive for the next cycle.
   always @(negedge clk) begin
@@ -765,6 +821,7 @@ module backprojector_tb;
       error($sformatf("start with %0d expected slices not yet retired", expected_queue.size()));
       expected_queue.delete();
     end
+    core_quiet = 1'b0;
     model_state = M_REALIGN;
     realign_strict = 1'b0;
     stop_pending = 1'b0;
@@ -1179,6 +1236,8 @@ module backprojector_tb;
 
   // The core reset clears the model at once, since the design drops everything in flight
   always @(negedge rst_n) begin
+    core_quiet = 1'b1;
+    core_quiet_reported = 1'b0;
     if (monitors_on) begin
       model_core_reset();
       sink_beat = 0;
@@ -1203,10 +1262,10 @@ module backprojector_tb;
     end
     @(posedge lite_clk);
     #1;
-    rst_n = 1'b1;
-    lite_rst_n = 1'b1;
+    release_reset(1'b1, 1'b1);
     clear_shadow();
-    read_id_at_reset_end("ID read offered while both resets were asserted");
+    read_id_at_reset_end("ID read offered as both resets were released");
+    check_taken_edge(read_taken_edge, 4, "ID read offered as both resets were released");
     wait_engine_ready();
   endtask
 

@@ -717,47 +717,59 @@
     late += int'(cut);
   endtask
 
-  // Releases a reset on a lite_clk edge or between two, and offers an ID read either during the reset or in
-  // the first cycle after it ends. The read must be taken at the first edge that the slave allows.
-  task automatic release_with_read(bit core, bit between_edges, bit offer_in_reset, string what);
+  // Waits for a release point: just after a lite_clk edge or one clk cycle later, and in either case just after
+  // the clk edge or half a clk cycle after it
+  task automatic wait_release_phase(bit between_edges, bit mid_cycle);
+    repeat (10) @(posedge clk);
+    @(posedge lite_clk);
+    if (between_edges) @(posedge clk);
+    if (mid_cycle) @(negedge clk);
+    #1;
+  endtask
+
+  function automatic string release_phase(bit between_edges, bit mid_cycle);
+    return $sformatf("released %0d.%0d clk cycles after a lite_clk edge", between_edges, mid_cycle ? 5 : 0);
+  endfunction
+
+  // Releases a reset in one of the four phases and offers an ID read either during the reset or in the first
+  // cycle after it ends. The read must be taken at the first edge that the slave allows. A master must not
+  // offer an access during lite_rst_n, so the edge of such a read is not judged.
+  task automatic release_with_read(bit core, bit between_edges, bit mid_cycle, bit offer_in_reset, string what);
+    string where = {what, ", ", release_phase(between_edges, mid_cycle)};
     fork
       begin
         if (offer_in_reset) begin
-          read_id_at_reset_end({what, ", read offered in reset"});
+          read_id_at_reset_end({where, ", read offered in reset"});
         end
       end
       begin
-        repeat (10) @(posedge clk);
-        @(posedge lite_clk);
-        if (between_edges) @(posedge clk);
-        #1;
-        if (core) rst_n = 1'b1;
-        else lite_rst_n = 1'b1;
+        wait_release_phase(between_edges, mid_cycle);
+        release_reset(core, !core);
         if (!offer_in_reset) begin
           if (core) repeat (2) @(posedge clk);
           else repeat (2) @(posedge lite_clk);
           #1;
-          read_id_at_reset_end({what, ", read offered as the reset ended"});
+          read_id_at_reset_end({where, ", read offered as the reset ended"});
         end
       end
     join
+    if (core || !offer_in_reset) check_taken_edge(read_taken_edge, core ? 3 : 4, where);
   endtask
 
   // A write of IRQ_ENABLE offered in the first cycle after a reset ends must be taken at the first edge allowed
-  task automatic release_with_write(bit core, logic [31:0] data, string what);
+  task automatic release_with_write(bit core, bit mid_cycle, logic [31:0] data, string what);
     logic [1:0] response;
     int checks = first_edge_checks;
-    repeat (10) @(posedge clk);
-    @(posedge lite_clk);
-    #1;
-    if (core) rst_n = 1'b1;
-    else lite_rst_n = 1'b1;
+    string where = {what, ", ", release_phase(1'b0, mid_cycle)};
+    wait_release_phase(1'b0, mid_cycle);
+    release_reset(core, !core);
     if (core) repeat (2) @(posedge clk);
     else repeat (2) @(posedge lite_clk);
     #1;
     lite_write(IRQ_ENABLE, data, 4'hF, response);
-    if (response != OKAY) error($sformatf("%s: write answered %0d", what, response));
-    if (first_edge_checks != checks + 1) error($sformatf("%s: write not offered at the first edge allowed", what));
+    if (response != OKAY) error($sformatf("%s: write answered %0d", where, response));
+    if (first_edge_checks != checks + 1) error($sformatf("%s: write not offered at the first edge allowed", where));
+    check_taken_edge(write_taken_edge, core ? 3 : 4, where);
     irq_enable_shadow = data[3:0];
   endtask
 
@@ -786,17 +798,18 @@
     // a finished write that the reset must not replay, then a read cut by the reset
     reg_write(IRQ_ENABLE, 32'hF);
     cut_read(STATUS, 32'h2, 32'h1F, 0, cut_reads, late_reads);
-    release_with_read(1'b1, 1'b0, 1'b1, "first rst_n");
+    release_with_read(1'b1, 1'b0, 1'b0, 1'b1, "first rst_n");
     reg_expect(STATUS, 32'h8, "STATUS just after rst_n");
     reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after rst_n");
     wait_status(IDLE_BIT, "INIT after rst_n", 3000);
 
-    // reads and writes cut at each stage, and released on and between lite_clk edges
+    // reads and writes cut at each stage, and released in all four phases with the read offered either way
     for (int delay = 1; delay < 8; delay++) begin
       cut_read(IRQ_ENABLE, {28'd0, irq_enable_shadow}, 32'hFFFF_FFFF, delay, cut_reads, late_reads);
-      release_with_read(1'b1, delay[0], delay[1], $sformatf("rst_n %0d cycles after a read", delay));
+      release_with_read(1'b1, delay[0], delay[2], delay[1], $sformatf("rst_n %0d cycles after a read", delay));
       cut_write(IRQ_ENABLE, 32'h3, delay - 1, cut_writes, late_writes);
-      release_with_read(1'b1, !delay[0], !delay[1], $sformatf("rst_n %0d cycles after a write", delay - 1));
+      release_with_read(1'b1, !delay[0], !delay[2], !delay[1], $sformatf("rst_n %0d cycles after a write",
+                                                                          delay - 1));
     end
     $display("NOTE: %0d reads and %0d writes cut by rst_n, %0d and %0d of them answered after its first two clk cycles",
              cut_reads, cut_writes, late_reads, late_writes);
@@ -807,7 +820,7 @@
     #1;
     rst_n = 1'b0;
     clear_shadow();
-    release_with_write(1'b1, 32'h4, "write as rst_n ended");
+    release_with_write(1'b1, 1'b1, 32'h4, "write as rst_n ended");
     reg_expect(IRQ_ENABLE, 32'h4, "IRQ_ENABLE written as rst_n ended");
 
     // normal operation, on a hub that is still in the line it was sending
@@ -879,7 +892,7 @@
         beats_during = hub_beats_taken - beats_before;
         if (beats_during == 0) error("no sample beat taken while lite_rst_n was low");
         #1;
-        lite_rst_n = 1'b1;
+        release_reset(1'b0, 1'b1);
       end
     join
     reg_read(IRQ_ENABLE, value);
@@ -895,22 +908,61 @@
     #1;
     lite_rst_n = 1'b0;
     read_responses_wanted--;
-    release_with_read(1'b0, 1'b1, 1'b0, "lite_rst_n after a cut read");
+    release_with_read(1'b0, 1'b1, 1'b0, 1'b0, "lite_rst_n after a cut read");
 
     // lite_rst_n alone with the port idle, both ways of offering the first read
     @(posedge lite_clk);
     #1;
     lite_rst_n = 1'b0;
-    release_with_read(1'b0, 1'b0, 1'b0, "lite_rst_n with the port idle");
+    release_with_read(1'b0, 1'b0, 1'b1, 1'b0, "lite_rst_n with the port idle");
     @(posedge lite_clk);
     @(posedge clk);
     #1;
     lite_rst_n = 1'b0;
-    release_with_read(1'b0, 1'b0, 1'b1, "lite_rst_n between lite_clk edges");
+    release_with_read(1'b0, 1'b0, 1'b0, 1'b1, "lite_rst_n between lite_clk edges");
+
+    // A write and then a read whose responses the master holds off, each cut by lite_rst_n half a clk cycle after
+    // a lite_clk edge. The valid output falls at once and no response comes back, although the master is ready
+    // again before the reset ends. The write had been answered, so it has taken effect.
+    s_axil_bready <= 1'b0;
+    write_responses_wanted++;
+    s_axil_awaddr <= IRQ_ENABLE;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wdata <= 32'h9;
+    s_axil_wstrb <= 4'hF;
+    s_axil_wvalid <= 1'b1;
+    while (s_axil_awvalid || s_axil_wvalid) begin
+      @(posedge lite_clk);
+      if (s_axil_awready) s_axil_awvalid <= 1'b0;
+      if (s_axil_wready) s_axil_wvalid <= 1'b0;
+      #1;
+    end
+    wait_response_held("write", 1'b1);
+    lite_rst_n = 1'b0;
+    write_responses_wanted--;
+    repeat (4) @(posedge lite_clk);
+    s_axil_bready <= 1'b1;
+    release_with_read(1'b0, 1'b1, 1'b1, 1'b0, "lite_rst_n with a write response held");
+    reg_expect(IRQ_ENABLE, 32'h9, "IRQ_ENABLE after a write whose response lite_rst_n dropped");
+    irq_enable_shadow = 4'h9;
+
+    s_axil_rready <= 1'b0;
+    read_responses_wanted++;
+    s_axil_araddr <= LINE_COUNT;
+    s_axil_arvalid <= 1'b1;
+    do @(posedge lite_clk); while (!s_axil_arready);
+    s_axil_arvalid <= 1'b0;
+    wait_response_held("read", 1'b0);
+    lite_rst_n = 1'b0;
+    read_responses_wanted--;
+    repeat (4) @(posedge lite_clk);
+    s_axil_rready <= 1'b1;
+    release_with_read(1'b0, 1'b0, 1'b0, 1'b0, "lite_rst_n with a read response held");
+
     @(posedge lite_clk);
     #1;
     lite_rst_n = 1'b0;
-    release_with_write(1'b0, 32'h8, "write as lite_rst_n ended");
+    release_with_write(1'b0, 1'b0, 32'h8, "write as lite_rst_n ended");
     reg_expect(IRQ_ENABLE, 32'h8, "IRQ_ENABLE written as lite_rst_n ended");
     repeat (60) @(posedge lite_clk);
 
@@ -918,6 +970,19 @@
     wait_slices(4, "slices around lite_rst_n");
     stop_engine("stop after lite_rst_n");
     check_counters("after lite_rst_n", cycle);
+  endtask
+
+  // Waits for a response that the master holds off, then for the middle of the next lite_clk cycle
+  task automatic wait_response_held(string what, bit write);
+    int waited = 0;
+    while (!(write ? s_axil_bvalid : s_axil_rvalid) && waited < 20) begin
+      @(posedge lite_clk);
+      waited++;
+    end
+    if (waited >= 20) error($sformatf("%s response held by the master never offered", what));
+    @(posedge lite_clk);
+    @(negedge clk);
+    #1;
   endtask
 
   // Cross-check with the reference model: its beats in, and its slices out bit for bit
