@@ -44,6 +44,39 @@ repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -skip_buf
   -match_cell_footprint -verbose
 repair_timing -hold -hold_margin 0.04 -skip_pin_swap -skip_buffer_removal -match_cell_footprint -verbose
 repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
+
+# Delay cells at the SRAM inputs
+# A hold delay cell's weak output cannot drive a long wire within the SRAM's input slew limit of 0.595 ns
+# (run 5 left two address pins at 0.596 and 0.606 ns, each 230 um from its delay cell), and repair here sees
+# new wires only as wire-load estimates. Each delay cell that drives an SRAM input from farther than 20 um
+# moves next to the pin, outside the macro's pin edge.
+set dbu [$block getDbUnitsPerMicron]
+set pin_reach [expr {round(20.0 * $dbu)}]
+set pin_clearance [expr {round(15.0 * $dbu)}]
+set moved 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $sram_cell} continue
+  set box [$macro getBBox]
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    foreach driver_pin [[$iterm getNet] getITerms] {
+      set driver [$driver_pin getInst]
+      if {![$driver_pin isOutputSignal] || ![string match sg13g2_dlygate* [[$driver getMaster] getName]]} continue
+      lassign [$driver_pin getAvgXY] found driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) <= $pin_reach} continue
+      if {abs($y - [$box yMin]) < abs($y - [$box yMax])} {
+        set target_y [expr {[$box yMin] - $pin_clearance}]
+      } else {
+        set target_y [expr {[$box yMax] + $pin_clearance}]
+      }
+      $driver setPlacementStatus PLACED
+      $driver setLocation $x $target_y
+      incr moved
+    }
+  }
+}
+puts "ECO: $moved delay cells moved to their SRAM pins"
 detailed_placement
 foreach inst $locked {
   if {![catch {$inst getName}]} { $inst setPlacementStatus PLACED }
