@@ -198,7 +198,8 @@ planned 33,000 cells. Each lane with its eight queues costs about 2,900 cells, s
 queues of depth 2 give 0.85 grants per lane in the model and on the RTL, so ``VOQ_DEPTH`` is 2. The choice is
 recorded in the run records.
 
-The synthesized design (run 2, 2026-12-20) has 52,100 cells and 12,318 flip-flops, buffers and ties aside:
+The synthesized design of the frozen RTL (run 4, 2026-12-20) has 51,945 cells and 12,365 flip-flops, buffers
+aside:
 
 ====================================== ======= ========== ===========
 Unit                                   Cells   Flip-flops Plan cells
@@ -206,13 +207,13 @@ Unit                                   Cells   Flip-flops Plan cells
 banks (8)                              11,312  2,704      5,000
 request queues (6 lanes of 8)          9,354   3,552      4,500 to 9,000
 ray lanes (6)                          7,950   1,080      3,600
-ray dispatch, divider, intercept       6,394   1,125      2,000
+ray dispatch, divider, intercept       6,417   1,127      2,000
 register file, slave, counters         6,537   1,770      3,500
-ramp filter                            4,508   842        2,500
-retirement                             2,991   680        2,500
+ramp filter                            4,550   887        2,500
+retirement                             2,771   680        2,500
 crossbar and scheduler                 2,270   362        4,000
 ingress, band control, resets, glue    784     203        500
-total                                  52,100  12,318     31,000 to 37,000
+total                                  51,945  12,365     31,000 to 37,000
 ====================================== ======= ========== ===========
 
 The flip-flop count lies inside the plan's range, and the cells per flip-flop above it. The kit has no enable
@@ -220,8 +221,8 @@ flip-flop, so every register with an enable carries a multiplexer, and the banks
 registered copies of the value and address at every pipeline stage. The planned size is therefore corrected to
 about 52,000 cells rather than the design cut to fit it.
 
-Cell area with every flip-flop counted as a scan flip-flop is 1.28 mm2, against the plan's 0.87 to 1.17 mm2, and
-with 2.11 mm2 of SRAM a core of 3,346.6 x 2,207.5 um gives 46% utilization. The die adds a 30 um margin on every
+Cell area is 1.13 mm2 as synthesized and 1.28 mm2 with every flip-flop counted as a scan flip-flop, against the
+plan's 0.87 to 1.17 mm2, and with 2.11 mm2 of SRAM a core of 3,346.6 x 2,207.5 um gives 46% utilization. The die adds a 30 um margin on every
 side for the core ring, 3,407.0 x 2,271.4 um.
 
 Throughput

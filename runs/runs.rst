@@ -2,7 +2,8 @@ Run table
 =========
 
 One row per flow run that reached a stage. Setup and hold are the worst slack at the slow corner in the flow's
-own timing (ideal clocks before the clock tree), TNS the total negative setup slack. Overflow is global
+own timing (ideal clocks before the clock tree, extracted parasitics before the ECO on a routed database),
+TNS the total negative setup slack. Overflow is global
 routing overflow, DRC the router's violation count.
 
 === ========== ==================================== ============ ====== ====== ======= ==== === ====================
@@ -15,4 +16,14 @@ Run Date       RTL and flow                         Stage        WNS ns TNS ns H
 3   2026-12-20 e1029e0, Metal5 straps between rails placement    -0.074 -0.074 -0.330  n/a  n/a 1,356,988 (47%)
 3   2026-12-20 rebuffer strings removed after tree  clock tree   +0.090 0.000  +0.123  n/a  n/a 1,436,802 (48%)
 3   2026-12-20 as for the clock tree                global route -0.198 -0.198 +0.218  0    n/a 1,440,463 (48%)
+4   2026-12-20 5b63da0, ramp filter accumulate      placement    +0.400 0.000  -0.349  n/a  n/a 1,359,088 (47%)
+               split, frozen RTL
+4   2026-12-20 as for placement                     clock tree   +0.122 0.000  +0.151  n/a  n/a 1,440,759 (48%)
+4   2026-12-20 as for placement                     global route -0.053 -0.060 +0.113  0    n/a 1,443,321 (48%)
+4   2026-12-20 as for placement                     route, ECO   +0.529 0.000  -0.141  n/a  0   1,443,626 (48%)
+5   2026-12-20 422cdc4, read data registers at      placement    +0.412 0.000  -0.464  n/a  n/a 1,362,136 (47%)
+               pins, port buffers, repair margins
+5   2026-12-20 as for placement                     clock tree   +0.137 0.000  +0.155  n/a  n/a 1,441,944 (48%)
+5   2026-12-20 as for placement                     global route +0.003 0.000  +0.119  0    n/a 1,444,656 (48%)
+5   2026-12-20 as for placement                     route, ECO   +0.483 0.000  +0.048  n/a  0   1,444,825 (48%)
 === ========== ==================================== ============ ====== ====== ======= ==== === ====================
