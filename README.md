@@ -27,7 +27,7 @@ the figure of run 5's sign-off (a clean checkout of cafd284 from 08:08) and says
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Clock | 100 MHz; setup at slow, hold at slow and fast, extracted parasitics, 5% derate, both modes | setup +0.605 ns (slow); hold +0.189 ns (slow), +0.062 ns (fast) | run 5b sign-off `slack`, 39 of 39 |
-| Port budgets | input and output delays of the specification, budgets from the mean register clock arrival | met | run 5b sign-off `slack`; run 5 sign-off `constrained`, `clocks` |
+| Port budgets | input and output delays of the specification, budgets from the mean register clock arrival | met | run 5b sign-off `slack`, `constrained`, `clocks` |
 | Slew, capacitance, fanout | Liberty limits | none over (run 5: two SRAM address pins at 0.606 and 0.596 ns against 0.595) | run 5b sign-off `electrical`, 19 of 19 |
 | Grants per lane while lanes hold requests | at least 0.8 | 0.856 | bench `test=workload` |
 | Line cycles | 11,000 x 8 / LANES = 14,667 at 6 lanes (locked: 11,000) | 12,256 | bench `test=workload`; pending |
@@ -36,10 +36,10 @@ the figure of run 5's sign-off (a clean checkout of cafd284 from 08:08) and says
 | Utilization at floorplan | 46% | 45.98% | run 4 floorplan |
 | Outline | 3:2, long edge south | die 3,407.04 x 2,271.36 um | `make measure`, run 5b |
 | Macro area | at least 2,113,000 um2 | 2,113,338 um2 | run 4 floorplan |
-| Static IR drop | 3% per rail | 0.07% (VDD), 0.05% (VSS) | run 5 sign-off `ir` |
-| Antennas, placement | no violation | none | run 5b sign-off |
-| Routing, grid, macros | no violation | none | run 5 sign-off |
-| LVS | clean | not reported at landing (run 4: clean) | run 5 sign-off `lvs`; run 4 sign-off `lvs` |
+| Static IR drop | 3% per rail | 0.07% (VDD), 0.05% (VSS) | run 5b sign-off `ir` |
+| Antennas, placement, routing, grid | no violation | none | run 5b sign-off |
+| Macros | no violation | none | run 5 sign-off `macros` |
+| LVS | clean | clean, 10 of 10 (the SRAMs as black boxes) | run 5b sign-off `lvs` |
 | DRC | clean, no waiver | not reported at landing; main front-end, back-end and well decks without an item | run 5 sign-off `drc` |
 | Equivalence | final netlist equal to synthesis and RTL | equal to synthesis (scan held off); equal to the RTL, 85 of 39,824 points by 20,000 random cycles | run 5b sign-off `equiv`, run 5 sign-off `rtl` |
 | Gate-level simulation | every bench run passes | 24 of 24 | run 5 sign-off `gatesim` |
@@ -56,12 +56,14 @@ Closed: the specification, the bit-exact Python reference model and the cycle mo
 the RTL (frozen), the testbench (twelve runs, all passing, 99.8% of lines and 99.3% of branches covered), the
 constraints for both modes, the flow from synthesis to GDS and the hand-off views, and the project's own checks.
 Run 5b meets setup and hold at every corner and in both modes on extracted parasitics, with no slew,
-capacitance or fanout miss, and run 5 passed the static IR drop limit. Run 4 passed LVS.
+capacitance or fanout miss, and passes LVS and the static IR drop limit.
 
 Open, each with its figure in `signoff/pending` or in `runs/`:
 
-- Run 5b's sign-off had not finished when these results were written, nor had run 5's DRC and LVS. Run 5's
-  routing differs from run 5b's in the 311 nets that the ECO routed again.
+- Run 5b's sign-off had not finished when these results were written: DRC, gate-level simulation, the RTL
+  comparison, mutants, goals and the record were still running, so `runs/signoff.csv` is not yet committed.
+  Run 5's figures stand in for gate-level simulation, the RTL comparison and mutants, and no DRC deck had
+  reported an item in either run.
 - The `clk` tree's spread at the flip-flops is 0.614 ns at the slow corner, over the plan's 0.5 ns. Timing
   is met with it.
 - The locked line budget of 11,000 cycles is the budget at 8 lanes and misstates the requirement at 6 lanes
