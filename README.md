@@ -37,12 +37,11 @@ the figure of run 5's sign-off (a clean checkout of cafd284 from 08:08) and says
 | Outline | 3:2, long edge south | die 3,407.04 x 2,271.36 um | `make measure`, run 5b |
 | Macro area | at least 2,113,000 um2 | 2,113,338 um2 | run 4 floorplan |
 | Static IR drop | 3% per rail | 0.07% (VDD), 0.05% (VSS) | run 5b sign-off `ir` |
-| Antennas, placement, routing, grid | no violation | none | run 5b sign-off |
-| Macros | no violation | none | run 5 sign-off `macros` |
+| Antennas, placement, routing, grid, macros | no violation | none | run 5b sign-off |
 | LVS | clean | clean, 10 of 10 (the SRAMs as black boxes) | run 5b sign-off `lvs` |
 | DRC | clean, no waiver | not reported at landing; main front-end, back-end and well decks without an item | run 5 sign-off `drc` |
-| Equivalence | final netlist equal to synthesis and RTL | equal to synthesis (scan held off); equal to the RTL, 85 of 39,824 points by 20,000 random cycles | run 5b sign-off `equiv`, run 5 sign-off `rtl` |
-| Gate-level simulation | every bench run passes | 24 of 24 | run 5 sign-off `gatesim` |
+| Equivalence | final netlist equal to synthesis and RTL | equal to synthesis (scan held off); equal to the RTL, 85 of 39,824 points (lane products) by 20,000 random cycles | run 5b sign-off `equiv`, `rtl` |
+| Gate-level simulation | every bench run passes | 24 of 24 | run 5b sign-off `gatesim` |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% | run 5b sign-off `coverage` |
 | Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `build/mut2/run1`; run 5 sign-off `mutants` passed |
 | Scan shift | every chain flushes | 16 chains, every bit as shifted in | `make check-scan`, run 5b |
@@ -60,10 +59,9 @@ capacitance or fanout miss, and passes LVS and the static IR drop limit.
 
 Open, each with its figure in `signoff/pending` or in `runs/`:
 
-- Run 5b's sign-off had not finished when these results were written: DRC, gate-level simulation, the RTL
-  comparison, mutants, goals and the record were still running, so `runs/signoff.csv` is not yet committed.
-  Run 5's figures stand in for gate-level simulation, the RTL comparison and mutants, and no DRC deck had
-  reported an item in either run.
+- Run 5b's sign-off had not finished when these results were written: DRC, mutants, goals and the record
+  were still running, so `runs/signoff.csv` is not yet committed. Run 5's mutation check (passed) stands in,
+  and no DRC deck had reported an item in either run, with three decks of each still running.
 - The `clk` tree's spread at the flip-flops is 0.614 ns at the slow corner, over the plan's 0.5 ns. Timing
   is met with it.
 - The locked line budget of 11,000 cycles is the budget at 8 lanes and misstates the requirement at 6 lanes
