@@ -91,7 +91,7 @@ Its sign-off run (``signoff run signoff/backprojector.toml -j 6 --record`` in a 
 08:46) had passed, at 09:20: lock, design, size, structure, equiv, bench, crossings, placement, coverage,
 antenna, parasitics, corners, slack (39 of 39), electrical (19 of 19), power, exceptions, clocks, constrained,
 sdc, grid, lvs (10 of 10), routing, ir (0.07% on VDD, 0.05% on VSS), and by 09:31 macros, gatesim (24 of 24)
-and rtl (7 of 7). DRC (three decks), mutants, goals and the record were still running. Worst slack is
+and rtl (7 of 7), and by 09:41 mutants. DRC (three decks), goals and the record were still running. Worst slack is
 +0.605 ns for setup at the slow corner and +0.189 ns (slow) and +0.062 ns (fast) for hold, in both modes. The own
 checks on run 5b's final database passed the scan shift and reset checks, and measured the same tree figures
 within 4 ps (``clk`` spread 0.614 ns slow, 0.284 ns fast; ``lite_clk`` +0.147 and +0.049 ns).

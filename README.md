@@ -43,7 +43,7 @@ the figure of run 5's sign-off (a clean checkout of cafd284 from 08:08) and says
 | Equivalence | final netlist equal to synthesis and RTL | equal to synthesis (scan held off); equal to the RTL, 85 of 39,824 points (lane products) by 20,000 random cycles | run 5b sign-off `equiv`, `rtl` |
 | Gate-level simulation | every bench run passes | 24 of 24 | run 5b sign-off `gatesim` |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% | run 5b sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `build/mut2/run1`; run 5 sign-off `mutants` passed |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | `build/mut2/run1`; run 5b sign-off `mutants` passed |
 | Scan shift | every chain flushes | 16 chains, every bit as shifted in | `make check-scan`, run 5b |
 | Outputs after reset | no control output unknown | none unknown in 2,000 cycles | `make check-reset-x`, run 5b |
 | clk spread at the flip-flops | at most 0.5 ns | 0.614 ns slow, 0.284 ns fast | `make measure`, run 5b |
@@ -59,9 +59,9 @@ capacitance or fanout miss, and passes LVS and the static IR drop limit.
 
 Open, each with its figure in `signoff/pending` or in `runs/`:
 
-- Run 5b's sign-off had not finished when these results were written: DRC, mutants, goals and the record
-  were still running, so `runs/signoff.csv` is not yet committed. Run 5's mutation check (passed) stands in,
-  and no DRC deck had reported an item in either run, with three decks of each still running.
+- Run 5b's sign-off had not finished when these results were written: DRC, goals and the record were still
+  running, so `runs/signoff.csv` is not yet committed. No DRC deck had reported an item in run 5 or 5b, with
+  three decks of each still running.
 - The `clk` tree's spread at the flip-flops is 0.614 ns at the slow corner, over the plan's 0.5 ns. Timing
   is met with it.
 - The locked line budget of 11,000 cycles is the budget at 8 lanes and misstates the requirement at 6 lanes
