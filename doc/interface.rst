@@ -233,14 +233,17 @@ The engine is in one of five states, shown in ``STATUS``.
 ======== =====================================================================================
 State    Meaning
 ======== =====================================================================================
-INIT     Writing zero to every accumulator, after ``rst_n`` or a start (1,024 cycles)
+INIT     Writing zero to every accumulator, after ``rst_n`` or a start (1,024 cycles, see below)
 IDLE     Stopped; configuration registers can be written
 RUNNING  Taking lines
 STOPPING A stop was requested; the current line finishes and the engine drains
 RECOVER  Recovering from a framing error
 ======== =====================================================================================
 
-After ``rst_n`` the engine clears the band in INIT and then goes to IDLE. Writing ``CTRL.START`` in IDLE clears
+After ``rst_n`` the engine clears the band in INIT and then goes to IDLE. The clear writes one address of every
+bank a cycle, so INIT lasts the 1,024 cycles of the writes and a few cycles of handshake around them. Counted
+from the end of ``rst_n``, or from the response to the write of ``CTRL.START``, ``s_axis_tready`` stays low for
+at least 1,024 cycles, and the engine leaves INIT within 1,040 cycles. Writing ``CTRL.START`` in IDLE clears
 the band again, clears the performance counters, resets the line count, realigns ingress and enters RUNNING
 through INIT. Writing ``CTRL.STOP`` in RUNNING or RECOVER enters STOPPING. The engine then takes no beat past the
 end of the current line (or no beat at all if ingress is between lines or realigning), lets the lanes, queues

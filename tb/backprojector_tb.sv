@@ -103,10 +103,14 @@ module backprojector_tb;
   int lite_high_edges = 0;
   int core_edges_in_reset = 0;
 
+  // clk edge at which rst_n last ended
+  longint core_reset_end_cycle = 0;
+
   always @(posedge clk) begin
     cycle <= cycle + 1;
     core_high_edges <= rst_n ? core_high_edges + 1 : 0;
     core_edges_in_reset <= rst_n ? 0 : core_edges_in_reset + 1;
+    if (rst_n && core_high_edges == 1) core_reset_end_cycle <= cycle + 1;
   end
 
   always @(posedge lite_clk) begin
@@ -201,6 +205,11 @@ module backprojector_tb;
   longint read_response_rise_cycle = 0;
   bit write_response_was_valid = 1'b0;
   bit read_response_was_valid = 1'b0;
+
+  // clk edge that took the last read, and the one that transfers the response to the next write of CTRL.START
+  longint read_taken_cycle = 0;
+  bit start_response_due = 1'b0;
+  longint start_response_cycle = -1;
 
   // A reset ends at the second edge of its own clock after the release. The slave becomes ready at the first
   // lite_clk edge after the end of rst_n and after the end of lite_rst_n, and takes an access from the next
@@ -333,6 +342,12 @@ module backprojector_tb;
       end
       port_was_blocked = blocked;
 
+      if (read_fire) read_taken_cycle = cycle + 1;
+      if (write_response_fire && start_response_due) begin
+        start_response_due = 1'b0;
+        start_response_cycle = cycle + 1;
+      end
+
       // responses to accesses cut by rst_n
       if (write_response_fire) begin
         if (write_responses_wanted == 0) begin
@@ -408,6 +423,7 @@ module backprojector_tb;
   // A lite_rst_n drops the access in the slave without a response
   always @(negedge lite_rst_n) begin
     accesses_open = 0;
+    start_response_due = 1'b0;
     access_cut = 1'b0;
     access_refused = 1'b0;
     write_address_seen = 1'b0;
@@ -822,6 +838,8 @@ module backprojector_tb;
       expected_queue.delete();
     end
     core_quiet = 1'b0;
+    start_response_due = 1'b1;
+    start_response_cycle = -1;
     model_state = M_REALIGN;
     realign_strict = 1'b0;
     stop_pending = 1'b0;
@@ -1238,6 +1256,8 @@ module backprojector_tb;
   always @(negedge rst_n) begin
     core_quiet = 1'b1;
     core_quiet_reported = 1'b0;
+    start_response_due = 1'b0;
+    start_response_cycle = -1;
     if (monitors_on) begin
       model_core_reset();
       sink_beat = 0;
@@ -1247,6 +1267,83 @@ module backprojector_tb;
       if (m_axis_tvalid !== 1'b0) error("m_axis_tvalid not low at once after rst_n fell");
     end
   end
+
+  // The engine leaves INIT at most 1,040 cycles after rst_n ends or after the response to a start, and
+  // s_axis_tready stays low for the first 1,024 of them. After a start, s_axis_tready rises as the engine
+  // enters RUNNING, because ingress then realigns and takes every beat.
+  localparam int CLEAR_CYCLES = 1024;
+  localparam int INIT_CYCLES_MAX = 1040;
+  bit init_tready_reported = 1'b0;
+
+  always @(negedge clk) begin
+    if (monitors_on && rst_n) begin
+      longint since_reset;
+      longint since_start;
+      since_reset = cycle - core_reset_end_cycle;
+      since_start = cycle - start_response_cycle;
+      if (core_high_edges < 2) init_tready_reported = 1'b0;
+      if (core_high_edges >= 2 && since_reset < CLEAR_CYCLES && s_axis_tready !== 1'b0 && !init_tready_reported) begin
+        error($sformatf("s_axis_tready %b %0d cycles after rst_n ended, during the clear", s_axis_tready,
+                        since_reset));
+        init_tready_reported = 1'b1;
+      end
+      if (start_response_cycle >= 0 && since_start >= 0) begin
+        if (s_axis_tready !== 1'b0) begin
+          if (since_start < CLEAR_CYCLES) begin
+            error($sformatf("s_axis_tready %b %0d cycles after the response to a start, during the clear",
+                            s_axis_tready, since_start));
+          end
+          $display("NOTE cycle %0d: s_axis_tready rose %0d cycles after the response to a start", cycle, since_start);
+          start_response_cycle = -1;
+        end
+        else if (since_start >= INIT_CYCLES_MAX) begin
+          error($sformatf("s_axis_tready still low %0d cycles after the response to a start", since_start));
+          start_response_cycle = -1;
+        end
+      end
+    end
+  end
+
+  // A STATUS read shows the state of one cycle from the edge that took it to the edge that raised its
+  // response. A read taken at edge 1,041 after the end of rst_n or later that still shows INIT proves a late
+  // exit, and one answered by that edge that shows IDLE proves an exit in time. The last read before the edge
+  // is held back so that its response comes just in time.
+  task automatic wait_init_after_reset(string what);
+    logic [31:0] status;
+    longint limit = core_reset_end_cycle + INIT_CYCLES_MAX + 1;
+    longint init_seen_cycle = core_reset_end_cycle;
+    longint issued = 0;
+    longint lead = 0;
+    do begin
+      @(posedge lite_clk);
+      #1;
+      if (lead > 0 && cycle + lead <= limit && cycle + 2 * lead + 8 > limit) begin
+        while (cycle + lead + 2 <= limit) begin
+          @(posedge lite_clk);
+          #1;
+        end
+      end
+      issued = cycle;
+      read_status(status);
+      lead = read_response_rise_cycle - issued;
+      if (status[INIT_BIT]) init_seen_cycle = read_taken_cycle;
+    end while (status[INIT_BIT] && read_taken_cycle < limit);
+
+    if (status[INIT_BIT]) begin
+      error($sformatf("%s: STATUS 0x%02h in a read taken %0d cycles after rst_n ended, INIT left within %0d expected",
+                      what, status, read_taken_cycle - core_reset_end_cycle, INIT_CYCLES_MAX));
+      wait_status(IDLE_BIT, what, 3000);
+    end
+    else if (read_response_rise_cycle > limit) begin
+      error($sformatf("%s: INIT left %0d to %0d cycles after rst_n ended, which the reads cannot place against %0d",
+                      what, init_seen_cycle - core_reset_end_cycle, read_response_rise_cycle - 1 - core_reset_end_cycle,
+                      INIT_CYCLES_MAX));
+    end
+    else begin
+      $display("NOTE cycle %0d: %s: INIT left %0d to %0d cycles after rst_n ended", cycle, what,
+               init_seen_cycle - core_reset_end_cycle, read_response_rise_cycle - 1 - core_reset_end_cycle);
+    end
+  endtask
 
   task automatic power_on_reset();
     rst_n = 1'b0;
@@ -1295,7 +1392,7 @@ module backprojector_tb;
     reg_expect(ID, ID_VALUE, "ID after reset");
     read_status(status);
     if (status[6:0] != 7'b000_1000) error($sformatf("STATUS 0x%02h after reset, expected INIT alone", status));
-    wait_status(IDLE_BIT, "INIT after reset", 3000);
+    wait_init_after_reset("INIT after reset");
     read_status(status);
     if (status[6:0] != 7'b000_0001) error($sformatf("STATUS 0x%02h after INIT, expected IDLE alone", status));
   endtask

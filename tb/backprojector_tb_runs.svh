@@ -517,9 +517,10 @@
     hub_gap_percent = 0;
     hub_drop_waiting();
 
-    // start; in INIT a configuration write fails and a stop is ignored
+    // start with beats on offer through INIT; in INIT a configuration write fails and a stop is ignored
     reg_write(IRQ_ENABLE, 32'h8);
     reg_write(IRQ_STATUS, 32'hF);
+    push_realign_beats(120);
     model_start();
     slices_received = 0;
     reg_write(CTRL, 32'h1);
@@ -530,7 +531,6 @@
     wait_status(RUNNING_BIT, "stop in INIT");
 
     // start while running is ignored; configuration writes fail and change nothing
-    push_realign_beats(120);
     push_line(patterns, 700);
     wait_hub_drained("control line 0");
     reg_write(CTRL, 32'h1);
@@ -801,7 +801,7 @@
     release_with_read(1'b1, 1'b0, 1'b0, 1'b1, "first rst_n");
     reg_expect(STATUS, 32'h8, "STATUS just after rst_n");
     reg_expect(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after rst_n");
-    wait_status(IDLE_BIT, "INIT after rst_n", 3000);
+    wait_init_after_reset("INIT after rst_n");
 
     // reads and writes cut at each stage, and released in all four phases with the read offered either way
     for (int delay = 1; delay < 8; delay++) begin
@@ -824,7 +824,7 @@
     reg_expect(IRQ_ENABLE, 32'h4, "IRQ_ENABLE written as rst_n ended");
 
     // normal operation, on a hub that is still in the line it was sending
-    wait_status(IDLE_BIT, "INIT after the last rst_n", 3000);
+    wait_init_after_reset("INIT after the last rst_n");
     set_simple_geometry();
     shift_shadow = 5'(choose_shift(patterns, 800, 3));
     write_configuration();
