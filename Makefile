@@ -36,7 +36,7 @@ LOAD := $(OPEN) $(SDC) flow/load.tcl flow/report.tcl
 CTS_INPUTS := $(FLOW)/4_place.odb $(OPEN) $(SDC) flow/report.tcl flow/cts.tcl
 GRT_INPUTS := $(FLOW)/5_cts.odb $(LOAD) flow/routing.tcl flow/grt.tcl
 ROUTE_INPUTS := $(FLOW)/6_grt.odb $(LOAD) flow/routing.tcl flow/drt.tcl
-ECO_INPUTS := $(FLOW)/7_route.odb $(PARASITICS)/7_route_slow.spef $(LOAD) flow/routing.tcl flow/eco.tcl
+ECO_INPUTS := $(FLOW)/7_route.odb $(PARASITICS)/7_route_slow.spef $(LOAD) flow/routing.tcl flow/clock_trim.tcl flow/eco.tcl
 FINAL_INPUTS := $(FLOW)/8_eco.odb $(OPEN) flow/finish.tcl
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage

@@ -136,6 +136,13 @@ that skew takes no more than 5% of the ``clk`` period from setup. The mean arriv
 0.15 ns of that of ``clk`` at both corners, so that the paths between the clocks need no more hold repair than
 those inside one clock. The SRAM clock pins hang on leaves of their own and are timed as any other pin.
 
+The tree builder balances ``clk`` on placement estimates, and on extracted wires the far corners of the die come
+out late and the gated register file branches early (run 5: 0.618 ns of spread at the slow corner). The ECO
+stage therefore trims the tree on the routed database's extracted parasitics. Each subtree whose earliest
+flip-flop lies more than 0.4 ns ahead of the latest one gets ``sg13g2_buf_2`` stages in front of its root
+buffer, about 0.11 ns each at the slow corner, as high in the tree as the latest flip-flop allows. A dozen
+cells then move thousands of flip-flops, and hold repair follows in the same stage.
+
 The register file sits in the core domain. The AXI4-Lite slave alone is in the ``lite_clk`` domain and passes
 each access to the core with a toggle handshake. Each reset is asserted asynchronously for its own domain and
 released through a two-stage synchronizer. The registers of the handshake, and the slave's ready outputs, have

@@ -14,8 +14,9 @@ report_stage 8_eco_before
 
 set block [ord::get_db_block]
 
-# Violations left after routing
-set misses [expr {([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0)}]
+# Violations left after routing, and the clk tree's spread
+source flow/clock_trim.tcl
+set misses [expr {([sta::worst_slack -max] < 0) + ([sta::worst_slack -min] < 0) + [llength $trim_plan]}]
 foreach check {max_slew max_capacitance max_fanout} {
   incr misses [sta::${check}_violation_count]
 }
@@ -39,6 +40,25 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
+
+# Clock trim stages, next to the buffer that they feed
+# insert_buffer appends a number to the name that it is given, so each further stage is found as the
+# driver of the pin that the last one feeds.
+set dbu [$block getDbUnitsPerMicron]
+set trim_count 0
+foreach entry $trim_plan {
+  lassign $entry load stages
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $load]] getLocation] x y
+  for {set i 0} {$i < $stages} {incr i} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $load -buffer_name clock_trim_$trim_count \
+      -net_name clock_trim_$trim_count -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    set driver [get_pins -of_objects [get_nets -of_objects $load] -filter "direction == output"]
+    set load [get_pins -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    incr trim_count
+  }
+}
+puts "ECO: $trim_count clock trim stages ahead of [llength $trim_plan] subtrees"
+
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
   -match_cell_footprint -verbose
@@ -50,7 +70,6 @@ repair_design -match_cell_footprint -slew_margin 10 -cap_margin 10
 # (run 5 left two address pins at 0.596 and 0.606 ns, each 230 um from its delay cell), and repair here sees
 # new wires only as wire-load estimates. Each delay cell that drives an SRAM input from farther than 20 um
 # moves next to the pin, outside the macro's pin edge.
-set dbu [$block getDbUnitsPerMicron]
 set pin_reach [expr {round(20.0 * $dbu)}]
 set pin_clearance [expr {round(15.0 * $dbu)}]
 set moved 0
