@@ -140,8 +140,9 @@ The tree builder balances ``clk`` on placement estimates, and on extracted wires
 out late and the gated register file branches early (run 5: 0.618 ns of spread at the slow corner). The ECO
 stage therefore trims the tree on the routed database's extracted parasitics. Each subtree whose earliest
 flip-flop lies more than 0.4 ns ahead of the latest one gets ``sg13g2_buf_2`` stages in front of its root
-buffer, about 0.11 ns each at the slow corner, as high in the tree as the latest flip-flop allows. A dozen
-cells then move thousands of flip-flops, and hold repair follows in the same stage.
+buffer, about 0.11 ns each at the slow corner, as high in the tree as the latest flip-flop allows, so that a
+few cells move thousands of flip-flops. Hold repair follows in the same stage. In run 6b, 18 stages ahead of 10
+subtrees took the spread from 0.614 to 0.419 ns.
 
 The register file sits in the core domain. The AXI4-Lite slave alone is in the ``lite_clk`` domain and passes
 each access to the core with a toggle handshake. Each reset is asserted asynchronously for its own domain and

@@ -210,11 +210,13 @@ that the queue claims work, and the bank claims are redundant behind the in-orde
 The score over all modules passes with no mutant to spare. The first run had one to spare, which went with the
 accidental catch of number 13.
 
-The Control section gives INIT as 1,024 cycles. A probe of the engine state in a scratch build of the bench
-(``build/mut2/probe``, ``test=reset_core``) showed IDLE 1,032 cycles after ``rst_n`` ended, so the figure reads
-as the number of words cleared rather than the length of the state. If the specification fixed the length of
-INIT after ``rst_n`` and the cycle at which a read samples ``STATUS``, mutant 101 would show as a ``STATUS``
-read that sees IDLE two cycles early.
+The Control section gave INIT as 1,024 cycles, and a probe of the engine state in a scratch build of the bench
+(``build/mut2/probe``, ``test=reset_core``) showed IDLE 1,032 cycles after ``rst_n`` ended. The section now
+bounds the state instead: ``s_axis_tready`` stays low for at least 1,024 cycles after ``rst_n`` or after the
+response to a start, and the engine leaves INIT within 1,040. Every run checks both bounds at each reset and
+start (1,032 cycles after ``rst_n`` and 1,028 from a start's response to RUNNING, in the bench runs of
+commit 3f83258), and each check was seen to fail on a tightened bound. Mutant 101 ends INIT two cycles early,
+inside the bounds, and still survives (run 6b's sign-off ``mutants``).
 
 ``test=reset_lite`` offers two reads while ``lite_rst_n`` is asserted, which the Resets section forbids a
 master. The slave's answer to them is not specified, so the edge at which they are taken is not judged.

@@ -26,4 +26,11 @@ Run Date       RTL and flow                         Stage        WNS ns TNS ns H
 5   2026-12-20 as for placement                     clock tree   +0.137 0.000  +0.155  n/a  n/a 1,441,944 (48%)
 5   2026-12-20 as for placement                     global route +0.003 0.000  +0.119  0    n/a 1,444,656 (48%)
 5   2026-12-20 as for placement                     route, ECO   +0.483 0.000  +0.048  n/a  0   1,444,825 (48%)
+6   2026-12-20 29eb739, the whole make signoff from placement    +0.412 0.000  -0.464  n/a  n/a 1,362,136 (47%)
+               a clean checkout (as run 5b)
+6   2026-12-20 as for placement                     clock tree   +0.137 0.000  +0.155  n/a  n/a 1,441,944 (48%)
+6   2026-12-20 as for placement                     global route +0.003 0.000  +0.119  0    n/a 1,444,656 (48%)
+6   2026-12-20 as for placement                     route, ECO   +0.483 0.000  +0.048  n/a  0   1,444,825 (48%)
+6b  2026-12-20 8c18c87, clock trim in the ECO       route, ECO   +0.483 0.000  +0.048  n/a  0   1,444,825 (48%)
+               on run 6's routed database
 === ========== ==================================== ============ ====== ====== ======= ==== === ====================

@@ -1,0 +1,16 @@
+name,figure,value
+backprojector,bench_grants_per_lane,0.856
+backprojector,bench_line_cycles,12256
+backprojector,cell_area_um2,1.44594e+06
+backprojector,core_area_um2,7.3876e+06
+backprojector,die_area_um2,7.73861e+06
+backprojector,excepted_endpoints,27390
+backprojector,exceptions,8
+backprojector,hold_slack_ns,0.066809
+backprojector,max_delays_ns,10
+backprojector,period_ns,10
+backprojector,power_mw,127.431
+backprojector,setup_slack_ns,0.508252
+backprojector,synth_cells,54847
+backprojector,timed_endpoints,75213
+backprojector,wire_length_um,4.89423e+06
