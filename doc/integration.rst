@@ -74,3 +74,26 @@ Power
 The block's grid ends on TopMetal1. TopMetal2 is the chip's, and its straps feed ours where they cross. The
 block's share of the static drop limit is given in the run record of the sign-off run, with the feed pitch that
 was assumed. The drops of the two levels add, so the chip's own grid must stay within the rest of the limit.
+
+Fill and density
+----------------
+
+Every free site of the core holds a filler cell without active area, and the block has no metal or active
+fill. The kit's density rules therefore fail on the block alone. The figures below come from the kit's
+density deck (``run_drc.py --density_only``) on run 6b's GDS, over the whole die:
+
+========== ======== =============
+Layer      Density  Rule
+========== ======== =============
+Activ      32.5%    35% to 55%
+GatPoly    25.2%    at least 15%
+Metal1     23.5%    35% to 60%
+Metal2     15.1%    35% to 60%
+Metal3     18.3%    35% to 60%
+Metal4     15.1%    35% to 60%
+Metal5     13.3%    35% to 60%
+TopMetal1  10.4%    25% to 70%
+========== ======== =============
+
+The chip's fill must cover the block's free area on every layer, with the usual spacing to the block's
+shapes, and density must be checked on the chip. The sign-off DRC of the block leaves the density rules out.

@@ -40,7 +40,7 @@ sign-off record.
 | Static IR drop | 3% per rail | 0.07% (VDD), 0.05% (VSS) | run 6b sign-off `ir` |
 | Antennas, placement, routing, grid, macros | no violation | none | run 6b sign-off |
 | LVS | clean | clean, 10 of 10 (the SRAMs as black boxes) | run 6b sign-off `lvs` |
-| DRC | clean, no waiver | none: 862 rules of the main and extra decks without a marker; density rules not run | run 6b sign-off `drc` |
+| DRC | clean, no waiver | none: 862 rules of the main and extra decks without a marker; the density rules are left out, and fail without fill (`doc/integration.rst`) | run 6b sign-off `drc` |
 | Equivalence | final netlist equal to synthesis and RTL | equal to synthesis (scan held off); equal to the RTL, 85 of 39,824 points (lane products) by 20,000 random cycles | run 6b sign-off `equiv`, `rtl` |
 | Gate-level simulation | every bench run passes | 24 of 24 | run 6b sign-off `gatesim` |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% | run 6b sign-off `coverage` |
@@ -66,6 +66,9 @@ Open, each with its figure in `signoff/pending` or in `runs/`:
 - Six mutants survive (4, 10, 13, 20, 96, 101) with no better test, since the specification leaves the
   difference that each makes free; review finding R3 has no test that counts held lane-cycles. Both are
   listed in `runs/bench_mutants.rst` and `doc/design_review.rst`.
+- The block has no metal or active fill, so the kit's density rules fail on it alone (Metal2 15.1% against a
+  minimum of 35%, Activ 32.5%; the kit's density deck on run 6b's GDS). The sign-off DRC leaves them out, and
+  `doc/integration.rst` gives every layer's figure for the chip's fill.
 - The two-entry output buffer is written twice, in `rtl/ingress.sv` and `rtl/ramp_filter.sv`. It was found
   after the freeze and is left as it is, since it changes no function or figure.
 
