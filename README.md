@@ -11,10 +11,10 @@ in IHP SG13G2 at 100 MHz, with eight `RM_IHPSG13_2P_1024x32_c2_bm_bist` macros.
 ## RTL freeze
 
 The RTL is frozen at commit 5b63da0. Its synthesis (run 4, `make grt` at that commit, 2026-12-20 03:54; run 6
-gave the same netlist) has 51,945 cells and 3,103 buffers, 12,365 flip-flops and 1,125,196 um2 of
-standard-cell area, or 1,283,672 um2 with every flip-flop counted as a scan flip-flop. At 46% utilization with
-the 2,113,338 um2 of SRAM, the 3:2 outline gives a core of 3,346.56 x 2,207.52 um and a die of 3,407.04 x
-2,271.36 um (45.98%). An RTL change now needs a reason from a report, a review finding or a failing test.
+gave the same figures) has 51,945 cells and 3,103 buffers, counted by unit before flattening, 12,365
+flip-flops and 1,125,196 um2 of standard-cell area, or 1,283,672 um2 with every flip-flop counted as a scan
+flip-flop. At 46% utilization with the 2,113,338 um2 of SRAM, the 3:2 outline gives a core of 3,346.56 x
+2,207.52 um and a die of 3,407.04 x 2,271.36 um (45.98%). An RTL change now needs a reason from a report, a review finding or a failing test.
 
 ## Targets and results
 
@@ -33,7 +33,7 @@ sign-off record.
 | Grants per lane while lanes hold requests | at least 0.8 | 0.856 | bench `test=workload` |
 | Line cycles | 11,000 x 8 / LANES = 14,667 at 6 lanes (locked: 11,000) | 12,256 | bench `test=workload`; pending |
 | Grant-to-write latency | at most 7 cycles | 6 | `make measure`, run 6b |
-| Cells | planned 33,000, at most 66,000 | 51,945 and 3,103 buffers | run 6 synthesis; run 6b sign-off `size` |
+| Cells | planned 33,000, at most 66,000 | 51,945 and 3,103 buffers, counted by unit; 54,847 in the flat netlist | run 6 synthesis; run 6b sign-off `size` |
 | Utilization at floorplan | 46% | 45.98% | run 6 floorplan |
 | Outline | 3:2, long edge south | die 3,407.04 x 2,271.36 um | `make measure`, run 6b |
 | Macro area | at least 2,113,000 um2 | 2,113,338 um2 | run 6 floorplan |
@@ -56,8 +56,8 @@ Closed: the specification, the bit-exact Python reference model and the cycle mo
 the RTL (frozen), the testbench (twelve runs, all passing), the constraints for both modes, the flow from
 synthesis to GDS and the hand-off views, and the project's own checks. `make signoff` has run in one piece from
 a clean checkout (run 6). Run 6b meets setup and hold at every corner and in both modes on extracted
-parasitics, with no slew, capacitance or fanout miss, passes DRC (without the density rules), LVS and the static IR drop limit, and
-meets every tree target of the plan.
+parasitics, with no slew, capacitance or fanout miss, passes DRC (without the density rules), LVS and the
+static IR drop limit, and meets every tree target of the plan.
 
 Open, each with its figure in `signoff/pending` or in `runs/`:
 
