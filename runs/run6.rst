@@ -1,5 +1,5 @@
-Runs 6 and 6b: the whole flow from a clean checkout, and the clock trim
-======================================================================
+Runs 6, 6b and 7: the whole flow from a clean checkout, and the clock trim
+==========================================================================
 
 Run 6 is ``make signoff THREADS=8 RECORD="-j 6 --record"`` in a clean checkout of commit 29eb739 with an empty
 build folder, 2026-12-20 from 10:07: synthesis to 10:08, floorplan and power grid to 10:08, placement to 10:13,
@@ -127,4 +127,19 @@ shift slow_1p08V_125C   +2.664        +0.189        +2.664        +0.292
 shift fast_1p32V_m40C   +7.427        +0.062        +7.427        +0.067
 ===== ================= ============= ============= ============= =============
 
-``runs/signoff.csv`` is the record that run 6b's sign-off wrote with ``--record``.
+Run 6b's sign-off wrote its record with ``--record``; run 7's, below, wrote the same figures.
+
+Run 7: the candidate from a clean checkout
+------------------------------------------
+
+Run 7 is ``make signoff THREADS=8 RECORD="-j 6 --record"`` in a clean checkout of commit 8c18c87 with an empty
+build folder, 2026-12-20 from 12:33: synthesis to 12:33, placement to 12:39, clock tree to 12:43, global route
+to 12:51, detailed route to 13:13, ECO to 13:31 and the views to 13:33, then the own checks and the sign-off
+run from about 13:38. Its final database is byte for byte the same as run 6b's, although run 6b ran the ECO
+and later stages at 6 threads: the ECO found the same arrivals (2.280 to 2.931 ns), put in the same 18 trim
+stages and 38 hold buffers, and fill placed the same 301,118 cells. The own checks gave run 6b's figures
+(``clk`` spread 0.419 ns slow and 0.214 ns fast, ``lite_clk`` -0.052 and -0.037 ns, scan and reset passed).
+
+Run 7's sign-off ended as run 6b's did: ``SIGNOFF OPEN``, 28 checks passed, ``goals`` open on the pending line
+budget, the same slack in every mode and corner, and DRC clean in 72 minutes (4,302 s), again without the
+density rules. Its record, ``runs/signoff.csv``, is the same file as run 6b's.

@@ -33,4 +33,6 @@ Run Date       RTL and flow                         Stage        WNS ns TNS ns H
 6   2026-12-20 as for placement                     route, ECO   +0.483 0.000  +0.048  n/a  0   1,444,825 (48%)
 6b  2026-12-20 8c18c87, clock trim in the ECO       route, ECO   +0.483 0.000  +0.048  n/a  0   1,444,825 (48%)
                on run 6's routed database
+7   2026-12-20 8c18c87, the whole make signoff;     route, ECO   +0.483 0.000  +0.048  n/a  0   1,444,825 (48%)
+               every database as in runs 6 and 6b
 === ========== ==================================== ============ ====== ====== ======= ==== === ====================

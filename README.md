@@ -6,7 +6,7 @@ filters each detector view with a 32-tap ramp filter, steps every filtered sampl
 iSLIP-scheduled 8 x 8 crossbar. One slice leaves on a 128-bit stream per belt line. It is one flat hard macro
 in IHP SG13G2 at 100 MHz, with eight `RM_IHPSG13_2P_1024x32_c2_bm_bist` macros.
 
-![Routed design, run 6b](runs/run6b_final.png)
+![Routed design, runs 6b and 7](runs/run6b_final.png)
 
 ## RTL freeze
 
@@ -18,44 +18,44 @@ flip-flop. At 46% utilization with the 2,113,338 um2 of SRAM, the 3:2 outline gi
 
 ## Targets and results
 
-The sign-off candidate is run 6b. Run 6 is `make signoff` in a clean checkout of commit 29eb739 with an empty
-build folder (2026-12-20, 10:07 to 11:09 for the flow to the views). Run 6b is `make signoff` in a clean
-checkout of commit 8c18c87 on copies of run 6's databases up to the routed one: the ECO stage's new clock trim
-was the only changed stage input, so the ECO and every later stage ran again (11:07 to 11:23), followed by the
-own checks and the whole sign-off run. `runs/run6.rst` describes both runs and `runs/signoff.csv` holds the
-sign-off record.
+The sign-off candidate is run 7: `make signoff` in one piece from a clean checkout of commit 8c18c87 with an
+empty build folder, 2026-12-20 from 12:33 (60 minutes to the views, then the own checks and the sign-off run
+to 14:52). Before it, run 6 ran the same target from a clean checkout of commit 29eb739, and run 6b took run
+6's routed database through the ECO stage of commit 8c18c87, which adds the clock trim. Run 7's final database
+is byte for byte the same as run 6b's, and the two sign-off runs gave the same figures. `runs/run6.rst`
+describes the three runs, and `runs/signoff.csv` is run 7's sign-off record.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Clock | 100 MHz; setup at slow, hold at slow and fast, extracted parasitics, 5% derate, both modes | setup +0.508 ns (slow); hold +0.291 ns (slow), +0.067 ns (fast) | run 6b sign-off `slack`, 39 of 39 |
-| Port budgets | input and output delays of the specification, budgets from the mean register clock arrival | met | run 6b sign-off `slack`, `constrained`, `clocks` |
-| Slew, capacitance, fanout | Liberty limits | none over | run 6b sign-off `electrical`, 19 of 19 |
+| Clock | 100 MHz; setup at slow, hold at slow and fast, extracted parasitics, 5% derate, both modes | setup +0.508 ns (slow); hold +0.291 ns (slow), +0.067 ns (fast) | run 7 sign-off `slack`, 39 of 39 |
+| Port budgets | input and output delays of the specification, budgets from the mean register clock arrival | met | run 7 sign-off `slack`, `constrained`, `clocks` |
+| Slew, capacitance, fanout | Liberty limits | none over | run 7 sign-off `electrical`, 19 of 19 |
 | Grants per lane while lanes hold requests | at least 0.8 | 0.856 | bench `test=workload` |
 | Line cycles | 11,000 x 8 / LANES = 14,667 at 6 lanes (locked: 11,000) | 12,256 | bench `test=workload`; pending |
-| Grant-to-write latency | at most 7 cycles | 6 | `make measure`, run 6b |
-| Cells | planned 33,000, at most 66,000 | 51,945 and 3,103 buffers, counted by unit; 54,847 in the flat netlist | run 6 synthesis; run 6b sign-off `size` |
+| Grant-to-write latency | at most 7 cycles | 6 | `make measure`, run 7 |
+| Cells | planned 33,000, at most 66,000 | 51,945 and 3,103 buffers, counted by unit; 54,847 in the flat netlist | run 6 synthesis; run 7 sign-off `size` |
 | Utilization at floorplan | 46% | 45.98% | run 6 floorplan |
-| Outline | 3:2, long edge south | die 3,407.04 x 2,271.36 um | `make measure`, run 6b |
+| Outline | 3:2, long edge south | die 3,407.04 x 2,271.36 um | `make measure`, run 7 |
 | Macro area | at least 2,113,000 um2 | 2,113,338 um2 | run 6 floorplan |
-| Static IR drop | 3% per rail | 0.07% (VDD), 0.05% (VSS) | run 6b sign-off `ir` |
-| Antennas, placement, routing, grid, macros | no violation | none | run 6b sign-off |
-| LVS | clean | clean, 10 of 10 (the SRAMs as black boxes) | run 6b sign-off `lvs` |
-| DRC | clean, no waiver | none: 862 rules of the main and extra decks without a marker; the density rules are left out, and fail without fill (`doc/integration.rst`) | run 6b sign-off `drc` |
-| Equivalence | final netlist equal to synthesis and RTL | equal to synthesis (scan held off); equal to the RTL, 85 of 39,824 points (lane products) by 20,000 random cycles | run 6b sign-off `equiv`, `rtl` |
-| Gate-level simulation | every bench run passes | 24 of 24 | run 6b sign-off `gatesim` |
-| Coverage | 90% of lines and branches | 99.8% and 99.3% | run 6b sign-off `coverage` |
-| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | run 6b sign-off `mutants` |
-| Scan shift | every chain flushes | 16 chains, every bit as shifted in | `make check-scan`, run 6b |
-| Outputs after reset | no control output unknown | none unknown in 2,000 cycles | `make check-reset-x`, run 6b |
-| clk spread at the flip-flops | at most 0.5 ns | 0.419 ns slow, 0.214 ns fast (run 6: 0.614 ns slow) | `make measure`, run 6b |
-| lite_clk against clk | within 0.15 ns | -0.052 ns slow, -0.037 ns fast | `make measure`, run 6b |
+| Static IR drop | 3% per rail | 0.07% (VDD), 0.05% (VSS) | run 7 sign-off `ir` |
+| Antennas, placement, routing, grid, macros | no violation | none | run 7 sign-off |
+| LVS | clean | clean, 10 of 10 (the SRAMs as black boxes) | run 7 sign-off `lvs` |
+| DRC | clean, no waiver | none: 862 rules of the main and extra decks without a marker; the density rules are left out, and fail without fill (`doc/integration.rst`) | run 7 sign-off `drc` |
+| Equivalence | final netlist equal to synthesis and RTL | equal to synthesis (scan held off); equal to the RTL, 85 of 39,824 points (lane products) by 20,000 random cycles | run 7 sign-off `equiv`, `rtl` |
+| Gate-level simulation | every bench run passes | 24 of 24 | run 7 sign-off `gatesim` |
+| Coverage | 90% of lines and branches | 99.8% and 99.3% | run 7 sign-off `coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | run 7 sign-off `mutants` |
+| Scan shift | every chain flushes | 16 chains, every bit as shifted in | `make check-scan`, run 7 |
+| Outputs after reset | no control output unknown | none unknown in 2,000 cycles | `make check-reset-x`, run 7 |
+| clk spread at the flip-flops | at most 0.5 ns | 0.419 ns slow, 0.214 ns fast (run 6: 0.614 ns slow) | `make measure`, run 7 |
+| lite_clk against clk | within 0.15 ns | -0.052 ns slow, -0.037 ns fast | `make measure`, run 7 |
 
 ## What is closed and what is open
 
 Closed: the specification, the bit-exact Python reference model and the cycle model, the two Murphi models,
 the RTL (frozen), the testbench (twelve runs, all passing), the constraints for both modes, the flow from
 synthesis to GDS and the hand-off views, and the project's own checks. `make signoff` has run in one piece from
-a clean checkout (run 6). Run 6b meets setup and hold at every corner and in both modes on extracted
+a clean checkout (runs 6 and 7). Run 7 meets setup and hold at every corner and in both modes on extracted
 parasitics, with no slew, capacitance or fanout miss, passes DRC (without the density rules), LVS and the
 static IR drop limit, and meets every tree target of the plan.
 
