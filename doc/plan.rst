@@ -231,15 +231,17 @@ about 52,000 cells rather than the design cut to fit it.
 
 Cell area is 1.13 mm2 as synthesized and 1.28 mm2 with every flip-flop counted as a scan flip-flop, against the
 plan's 0.87 to 1.17 mm2, and with 2.11 mm2 of SRAM a core of 3,346.6 x 2,207.5 um gives 46% utilization. The die adds a 30 um margin on every
-side for the core ring, 3,407.0 x 2,271.4 um.
+side for the core ring, 3,407.04 x 2,271.36 um, a die area of 7,738,614 um2. The outline was fixed at the RTL
+freeze, and the specification's limits now hold the die area between 7,738,600 and 7,738,630 um2.
 
 Throughput
 ----------
 
 A line is 512 rays of 64 columns with two updates each, 65,536 updates. At 0.8 grants per lane and cycle, eight
 lanes grant 6.4 updates a cycle, so a line takes 10,240 cycles. That leaves 760 cycles of the 11,000-cycle
-budget for view changes, pipeline fill and any retire hold. With fewer lanes the budget scales by 8 / LANES.
-With more than eight, the eight banks cap the figure at 8 / LANES (0.89 at 9 lanes, 0.80 at 10).
+budget for view changes, pipeline fill and any retire hold. With fewer lanes the budget scales by 8 / LANES, and
+at the chosen six lanes the specification's limit is 14,666 cycles (11,000 x 8 / 6, rounded down). With more
+than eight, the eight banks cap the figure at 8 / LANES (0.89 at 9 lanes, 0.80 at 10).
 
 Dispatch must hand out a ray about every 20 cycles (one ray a lane every 160 cycles). It computes the
 detector point with one multiply, the slope with a sequential division and the start with a second multiply,

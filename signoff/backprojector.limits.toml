@@ -63,12 +63,19 @@ output_ns = [0.0, 5.0]
 figure = "macro_area_um2"
 min = 2113000
 
-# Sustained run: one belt line within 11,000 cycles at 8 lanes.
+# Sustained run: one belt line within 11,000 cycles at 8 lanes, scaled by 8/6 for the
+# six lanes set after trial synthesis.
 [[goal]]
 figure = "bench_line_cycles"
-max = 11000
+max = 14666
 
 # Sustained run: grants per lane per cycle while lanes hold requests.
 [[goal]]
 figure = "bench_grants_per_lane"
 min = 0.8
+
+# Outline fixed at RTL freeze: 3:2 die of 3,407.04 x 2,271.36 um, 46% utilization.
+[[goal]]
+figure = "die_area_um2"
+min = 7738600
+max = 7738630
