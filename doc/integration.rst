@@ -1,54 +1,142 @@
 Integration notes
 =================
 
-The backprojector is delivered as one flat hard macro. This note lists what the chip must provide and check
-around it. Port functions are in the interface specification, and the reasons behind the numbers are in the plan.
+The backprojector is delivered as one flat hard macro of 3,407.04 x 2,271.36 um in IHP SG13G2. It has two
+clocks from one source, two active-low resets, 345 signal pins on the south and west edges, and its supply
+pins are the TopMetal1 straps over the whole die. Signals use Metal1 to Metal5 inside the block, and
+TopMetal2 is left to the chip. This note lists what the chip must provide and check around the block. Port
+functions are in the interface specification, and the reasons behind the numbers are in the plan.
+
+Unless a figure says otherwise, it comes from run 7, which is ``make signoff`` in a clean checkout of commit
+8c18c87 on 2026-12-20 (the sign-off candidate). Its views are the ones described here.
 
 Views
 -----
 
-``make views`` writes the hand-off set under ``build/views/`` from the routed database:
+``make views`` writes the hand-off set under ``build/views/`` from the routed database. The three corners
+combine the standard-cell and SRAM views of the kit as follows.
 
-=========================== ===========================================================
+=========== ================================ ================================ ==============================
+Corner      Standard cells                   SRAM                             Parasitics
+=========== ================================ ================================ ==============================
+slow        slow_1p08V_125C                  slow_1p08V_125C                  nominal, capacitance x 1.12
+typ         typ_1p20V_25C                    typ_1p20V_25C                    nominal
+fast        fast_1p32V_m40C                  fast_1p32V_m55C                  nominal, capacitance x 0.88
+=========== ================================ ================================ ==============================
+
+=========================== ======================================================================
 View                        Contents
-=========================== ===========================================================
+=========================== ======================================================================
 ``backprojector.gds``       layout, with the SRAM and standard cells merged in
-``backprojector.lef``       abstract: outline, pins, obstructions on Metal1 to Metal5
-``backprojector.v``         scan-inserted netlist
-``backprojector_slow.lib``  timing model at slow_1p08V_125C
-``backprojector_typ.lib``   timing model at typ_1p20V_25C
-``backprojector_fast.lib``  timing model at fast_1p32V_m40C
-``backprojector_slow.spef`` parasitics for the slow corner, 1.12 times nominal capacitance
-``backprojector_typ.spef``  parasitics for the typical corner, nominal
-``backprojector_fast.spef`` parasitics for the fast corner, 0.88 times nominal capacitance
+``backprojector.lef``       abstract: outline, pins, and obstructions on Metal1 to TopMetal1
+``backprojector.v``         scan-inserted netlist, without filler cells
 ``backprojector.sdc``       the functional-mode constraints used for sign-off
-=========================== ===========================================================
+``backprojector_slow.lib``  timing model at the slow corner
+``backprojector_typ.lib``   timing model at the typical corner
+``backprojector_fast.lib``  timing model at the fast corner
+``backprojector_slow.spef`` parasitics at the slow corner
+``backprojector_typ.spef``  parasitics at the typical corner
+``backprojector_fast.spef`` parasitics at the fast corner
+=========================== ======================================================================
 
-Clocks
-------
+.. Placeholder for the constraint files of both modes (func and shift) and the read-back checks that
+   make views runs on the views.
 
-``clk`` runs at 100 MHz. ``lite_clk`` runs at 50 MHz and must be divided from ``clk`` with its rising edges on
-rising edges of ``clk``. The skew between the two clock pins, measured at the macro pins at every corner, must
-stay within 0.1 ns in both directions. The block's timing between the two clocks is signed off with that skew,
-and the Liberty model does not show the paths between them, so the chip's timing cannot find a violation of
-this bound. Check it with a report of the two clock arrivals at the macro pins.
+The timing models hold the block's own delays in the functional mode. Input drivers, derates and clock
+uncertainty were taken out of the constraints before the models were written, so the chip applies its own.
+Each model gives the insertion delay of both clock trees, setup and hold at the stream and register port
+inputs, and clock-to-output at every output, against the clock of that port. ``scan_en``,
+``test_mode``, ``scan_in`` and the unused address bits 1:0 of the register port have no arcs. Each reset pin
+has a setup arc to its clock, which the model writer derived from the block's internal bound on the reset
+wires. The resets are asynchronous at the pins, so in the functional mode the chip can cut these arcs with a
+false path. Paths between ``clk`` and ``lite_clk`` stay inside the block and are not in the models.
 
-In scan shift both clocks run at 20 MHz. ``scan_en`` and ``test_mode`` are 0 in functional mode.
-
-Resets
-------
-
-``rst_n`` and ``lite_rst_n`` are asserted asynchronously and released through synchronizers inside the block.
-Each must be held low for at least four cycles of its own clock. The AXI4-Lite fabric should share
-``lite_rst_n``, because the slave drops an access in flight when it is reset.
+The obstructions cover x = 0 to 3,393.30 um over the full height on every layer up to TopMetal1. The strip
+between x = 3,393.30 um and the east edge holds no shape of the block other than its boundary, which we checked
+in run 7's GDS with KLayout.
 
 Pins
 ----
 
-Both streams are on the south edge, in the line hub's order from west to east: ``s_axis_tvalid``,
-``s_axis_tready``, ``s_axis_tlast``, ``s_axis_tuser[0:1]``, ``s_axis_tdata[0:63]``, then ``m_axis_tdata[0:127]``,
-``m_axis_tlast``, ``m_axis_tvalid``, ``m_axis_tready``. The line hub abuts the south edge. All other signal pins
-are on the south part of the west edge. The supply pins are the TopMetal1 straps, ``VDD`` and ``VSS``.
+Both streams are on the south edge, in the line hub's order from west to east, and the line hub abuts that
+edge. All other signal pins are on the south part of the west edge, from ``clk`` at y = 415.80 um down to
+``scan_out[15]`` at y = 173.88 um. South pins are Metal2 shapes of 0.2 x 1.0 um at a 1.92 um step, and west
+pins Metal3 shapes of 1.0 x 0.2 um at a 1.68 um step.
+
+The table below is generated from run 7's abstract by ``make pins`` (``scripts/pin_table.py``).
+Positions are pin centres along the edge, in um from the lower left corner of the macro. A bus takes one row,
+whose centre is that of its lowest bit, and bit k lies k steps further on. West-edge buses run from north to
+south, so their step is negative (``s_axil_wdata[5]`` is at y = 385.56 - 5 x 1.68 = 377.16 um).
+
+.. include:: pins.rst
+
+Every port except the two clocks meets one buffer inside the block, so each of those inputs is loaded by one
+buffer input and each output is driven by a buffer. The abstract carries no antenna data, so the chip's
+antenna check does not see the gate behind an input pin. Place an ``sg13g2_antennanp`` diode next to each
+input pin of the block on the chip side, or run the antenna deck on the merged GDS.
+
+Clocks
+------
+
+================ ============================================== ============ ============ ======================
+Pin              Clock                                          Functional   Scan shift   Capacitance pF
+================ ============================================== ============ ============ ======================
+``clk``          core clock                                     100 MHz      20 MHz       0.223, 0.203, 0.182
+``lite_clk``     register port, ``clk`` divided by 2            50 MHz       20 MHz       0.043, 0.040, 0.037
+================ ============================================== ============ ============ ======================
+
+The capacitance is that of the timing models at the slow, typical and fast corners. ``lite_clk`` must be
+divided from ``clk`` with its rising edges on rising edges of ``clk``. In scan shift both clocks run at 20 MHz
+on the same edges.
+
+The skew between the two clock pins must stay within 0.1 ns in both directions, at every corner and in both
+modes. The block times paths between the two clocks with that skew added to the uncertainty (0.4 ns for setup
+and 0.15 ns for hold between the clocks, against 0.3 ns and 0.05 ns within one clock). The timing models hold
+no path between the clocks, so the chip's timing of the macro cannot find a violation of this bound. It must
+be checked on its own, on the chip's extracted parasitics at the slow and fast corners, as the difference
+between the rising-edge arrivals at the two pins. In OpenSTA, with the divider flop ``u_div`` and its buffer
+``u_lite_buf`` in the chip and the macro as ``u_block``:
+
+.. code-block:: tcl
+
+   create_clock -name clk -period 10 [get_ports clk]
+   create_generated_clock -name lite_clk -source [get_pins u_div/CLK] -master_clock clk \
+     -divide_by 2 [get_pins u_lite_buf/X]
+   set_propagated_clock [all_clocks]
+   report_arrival -digits 3 u_block/clk
+   report_arrival -digits 3 u_block/lite_clk
+
+Each report gives the early and late arrival of the rising edge as ``(clk ^) r early:late``. The late
+arrival at either pin minus the early arrival at the other must be at most 0.1 ns. We tried these commands with
+OpenSTA 3.1.0 on a small top that instantiates the slow timing model (2026-12-20). With ``lite_clk`` taken
+straight from the divider, it reached its pin at 0.718 to 0.732 ns and ``clk`` at 0.207 ns, which breaks the
+bound by 0.4 ns, so the ``clk`` branch must be delayed to match the divider. Without ``-master_clock``,
+``report_arrival`` did not finish on that top.
+
+Resets
+------
+
+Both resets are asserted asynchronously and released through a two-stage synchronizer in their own clock
+domain. A reset ends at the second rising edge of its clock after the release.
+
+============== ========= ===================== =============================================
+Pin            Domain    Minimum low time      Effect
+============== ========= ===================== =============================================
+``rst_n``      clk       4 cycles, 40 ns       core, register file and counters, after which
+                                               the band is cleared
+``lite_rst_n`` lite_clk  4 cycles, 80 ns       the AXI4-Lite slave only
+============== ========= ===================== =============================================
+
+The clock of a domain must run while its reset is low, because each synchronizer also keeps a clocked copy of
+the reset, from which the handshake between the two domains is cleared. The release needs no timing against
+the clock at the chip level. Inside the block, each reset reaches its flip-flops within 10 ns of its pin.
+
+After ``rst_n`` ends, the block writes zero to every SRAM word, and ``s_axis_tready`` stays low for at least
+1,024 ``clk`` cycles. The engine leaves INIT within 1,040 cycles. The AXI4-Lite fabric should share
+``lite_rst_n``, because the slave drops an access in flight when it is reset.
+
+In ``test_mode`` the synchronizers are bypassed and the two reset pins drive the flip-flops' resets directly.
+Both must then be held high during scan shift.
 
 Port budgets
 ------------
@@ -63,17 +151,109 @@ Ports          Clock     Outside the block
 ``m_axis_*``   clk       4.0 ns in and out
 ``s_axil_*``   lite_clk  10 ns in and out
 ``irq``        clk       5.0 ns out
+``scan_in``    clk       10 ns in, scan shift only
+``scan_out``   clk       10 ns out, scan shift only
 ============== ========= ================================
 
 Inputs are assumed to be driven by ``sg13g2_buf_4`` or stronger. Outputs drive up to 10 fF on the streams and
-20 fF elsewhere.
+20 fF elsewhere. The scan ports of chain 15 are timed on ``lite_clk``. In the functional mode ``scan_in`` and
+``scan_out`` are not timed, and in scan shift the functional budgets still hold.
+
+Scan
+----
+
+Every flip-flop of the block is an ``sg13g2_sdfrbpq_1`` scan flip-flop, on one of 16 chains stitched in
+placement order. No chain mixes the two clocks, so none needs a lockup latch. The SRAMs are on no chain, and
+their BIST ports are tied off inside the block.
+
+=========== ========== ================================ ================================ ===============
+Chains      Clock      Input                            Output                           Flip-flops each
+=========== ========== ================================ ================================ ===============
+0 to 13     clk        ``scan_in[0]`` to ``[13]``       ``scan_out[0]`` to ``[13]``      818
+14          clk        ``scan_in[14]``                  ``scan_out[14]``                 816
+15          lite_clk   ``scan_in[15]``                  ``scan_out[15]``                 96
+=========== ========== ================================ ================================ ===============
+
+The chains hold 12,364 flip-flops in all. ``flow/scan_chains.tcl`` stitches them and writes the chain report
+(``build/flow/reports/scan_chains.txt``). ``make check-scan`` traces every chain in the final netlist,
+compares the lengths with that report, and shifts a random pattern through all chains at once. In run 7 every
+chain returned every bit as it was shifted in, after 818, 816 or 96 shifts.
+
+============================ ============ ============ ============
+Pin                          Functional   Scan shift   Capture
+============================ ============ ============ ============
+``scan_en``                  0            1            0
+``test_mode``                0            1            1
+``rst_n``, ``lite_rst_n``    as needed    1            as needed
+============================ ============ ============ ============
+
+``test_mode`` opens every clock gate and bypasses the reset synchronizers. ``scan_out`` carries the last
+flip-flop of its chain in every mode, so it toggles in functional operation too. The shift mode was signed off
+at 20 MHz with +2.664 ns of setup slack at the slow corner and +0.067 ns of hold slack at the fast corner.
 
 Power
 -----
 
-The block's grid ends on TopMetal1. TopMetal2 is the chip's, and its straps feed ours where they cross. The
-block's share of the static drop limit is given in the run record of the sign-off run, with the feed pitch that
-was assumed. The drops of the two levels add, so the chip's own grid must stay within the rest of the limit.
+The block's grid ends on TopMetal1, and TopMetal2 is the chip's. The chip's horizontal TopMetal2 straps feed
+ours where they cross.
+
+=============== =========== ========== ============ ==================================================
+Layer           Direction   Width um   Pitch um     Use
+=============== =========== ========== ============ ==================================================
+Metal1          horizontal  0.44       one row      standard-cell rails
+Metal5          horizontal  2.0        105.84       one VDD and one VSS strap per pitch over the core,
+                                                    joined to TopMetal1 only
+Metal5          horizontal  2.0        15.12        over the SRAMs, joined to their Metal4 supply pins
+TopMetal1       vertical    3.0        60.0         one VDD and one VSS strap per pitch, 6 um apart,
+                                                    full height; these are the supply pins
+Metal5 and      ring        5.0        n/a          around the core, 4.5 um outside it
+TopMetal1
+=============== =========== ========== ============ ==================================================
+
+The power below is run 7's sign-off figure for the sustained workload of the testbench (``test=workload``),
+which runs the engine at its full line rate with the slice stream always ready. It was computed at the typical
+corner in the functional mode, over 1,012.8 us of the workload (129.1 uJ).
+
+====================== ======== =========================================
+Group                  mW       Share
+====================== ======== =========================================
+clock network          27.3     21%
+flip-flops             48.6     38%
+combinational logic    10.5     8%
+SRAMs (8)              41.0     32%
+total                  127.4    106 mA at 1.2 V
+====================== ======== =========================================
+
+The total splits into 105.2 mW internal, 22.2 mW switching and 0.02 mW leakage power. The activity comes from
+a simulation without cell delays, so glitch power is left out.
+
+The static drop limit is 3% of the supply on each rail, and the drops of the block and the chip add. Sign-off
+held each TopMetal1 strap at the supply along its whole length, which amounts to a TopMetal2 feed at every
+point. On that assumption the block drops 0.066% on VDD (0.795 mV) and 0.053% on VSS (0.632 mV) at the power
+above.
+
+The drop along a TopMetal1 strap between two TopMetal2 crossings is not in those figures. ``make strap-drop``
+(``scripts/strap_drop.py``) estimates it from sign-off's power of each instance and its position in the final
+layout. Every instance draws its current from the VDD strap nearest its centre, with no sharing through Metal5,
+the rails or the ring, and the SRAMs' current is spread over their footprint. Each strap is a plain resistor of
+the TopMetal1 sheet resistance over its 3 um width, held at the supply at each crossing, with the first crossing
+half a step above the bottom edge. On run 7's files the busiest strap carries 2.42 mA, against a mean of
+1.90 mA over 56 straps.
+
+================================== ========== ========== ==========
+TopMetal2 step                     200 um     400 um     800 um
+================================== ========== ========== ==========
+Worst drop along a VDD strap       0.008%     0.026%     0.089%
+Busiest crossing                   0.51 mA    0.90 mA    1.51 mA
+================================== ========== ========== ==========
+
+We therefore assume TopMetal2 straps at a step of 400 um or less, with a crossing within half a step of the
+top and bottom edges of the block. The position matters: with the first crossing three quarters of a step
+above the bottom edge, the worst drop at a 400 um step rises to 0.056%. At a 400 um step the busiest crossing
+carries 0.90 mA, and a single TopVia2 cut (2.2 ohm) would add 0.165%, so each crossing should have at least
+four cuts (0.041%). The block's share of the limit is then 0.066% + 0.026% + 0.041%, below 0.15% on each
+rail, and the chip's grid, TopMetal2 and package may use the remaining 2.85%. VSS was not estimated this way;
+its sign-off figure is below that of VDD.
 
 Fill and density
 ----------------
@@ -97,3 +277,28 @@ TopMetal1  10.4%    25% to 70%
 
 The chip's fill must cover the block's free area on every layer, with the usual spacing to the block's
 shapes, and density must be checked on the chip. The sign-off DRC of the block leaves the density rules out.
+
+What was not checked
+--------------------
+
+Run 7's sign-off passed every check except the line budget that was then listed as open. The following were
+outside it or rest on assumptions that the chip should know about.
+
+- The SRAMs are black boxes in DRC and LVS. Their timing comes from the kit's Liberty views at all three
+  corners, so no figure rests on a typical-only model, and sign-off derated them by 5% like the cells. The
+  kit's fast SRAM view is characterized at -55 C, against -40 C for the cells.
+- The kit's extraction rules are nominal only. The slow and fast parasitics scale capacitance by 1.12 and
+  0.88 and keep nominal resistance.
+- The drop figure is static, and the drop along the TopMetal1 straps between crossings is the estimate
+  above. Dynamic drop and current density were not analyzed.
+- The power leaves out glitch power, and was computed for the typical corner only.
+- The equivalence of the final netlist with synthesis and the RTL was shown with ``scan_en`` and
+  ``test_mode`` at 0, without ``scan_out``. For 85 of 39,824 compare points (lane products) it rests on
+  20,000 random cycles rather than a proof.
+- Scan was checked in shift alone, by a zero-delay simulation and by timing at 20 MHz. Capture
+  (``scan_en`` at 0 with ``test_mode`` at 1) was neither timed nor simulated, and no test patterns or fault
+  coverage exist. The SRAMs have no test access from the pins.
+- The search for clock-domain crossings covered the functional mode only, and checked their structure.
+- Sign-off does not compare the timing models with the layout.
+- The 0.1 ns skew between the clock pins, the density and the antenna ratios of nets that cross the block
+  edge can only be checked on the chip.
