@@ -5,6 +5,7 @@ PYTHON ?= python3
 PYTHON_EXE ?= $(PYTHON)
 DESIGN_JSON ?= design.json
 OPENROAD ?= openroad
+STA ?= sta
 YOSYS ?= yosys
 
 FLOW := build/flow
@@ -20,7 +21,7 @@ export THREADS PYTHON RTL_FILES
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts grt route eco final gds views signoff check-place check-floorplan check-floorplan-selftest signoff-early clean FORCE
-.PHONY: ci test test-model test-bench model
+.PHONY: ci test test-model test-bench test-islip model pins pins-selftest strap-drop strap-drop-selftest
 all: place
 
 # Inputs of each stage, by content
@@ -121,7 +122,9 @@ $(FLOW)/9_final.gds: $(FLOW)/9_final.odb flow/gds.py
 VIEWS := build/views
 VIEW_INPUTS := $(FLOW)/9_final.odb $(PARASITICS)/9_final_slow.spef $(SETTINGS) flow/views.tcl
 CORNERS := slow typ fast
-views: $(VIEWS)/backprojector.gds $(foreach corner,$(CORNERS),$(VIEWS)/backprojector_$(corner).lib $(VIEWS)/backprojector_$(corner).spef)
+MODES := func shift
+views: $(VIEWS)/backprojector.gds $(foreach corner,$(CORNERS),$(VIEWS)/backprojector_$(corner).lib $(VIEWS)/backprojector_$(corner).spef) \
+  $(foreach mode,$(MODES),$(VIEWS)/backprojector_$(mode)_slow.sdc) check-views
 $(VIEWS)/backprojector.sdc: $(VIEW_INPUTS) flow/constraints/func.sdc flow/constraints/block.sdc
 	@mkdir -p $(VIEWS)
 	VIEW=design $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $(LOGS)/views_design.log 2>&1 \
@@ -135,6 +138,109 @@ $(VIEWS)/backprojector_%.spef: $(PARASITICS)/9_final_slow.spef
 $(VIEWS)/backprojector.gds: $(FLOW)/9_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+# The chip's constraints of each mode, naming ports alone, one file for each corner
+$(VIEWS)/backprojector_%_slow.sdc $(VIEWS)/backprojector_%_typ.sdc $(VIEWS)/backprojector_%_fast.sdc: $(FLOW)/9_final.odb \
+    $(PARASITICS)/9_final_slow.spef $(SETTINGS) flow/views_sdc.tcl flow/constraints/%.sdc flow/constraints/block.sdc
+	@mkdir -p $(VIEWS)
+	MODE=$* $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views_sdc.tcl > $(LOGS)/views_sdc_$*.log 2>&1 \
+	  || (tail -20 $(LOGS)/views_sdc_$*.log; exit 1)
+
+# Read-back of the views as the chip uses them. Each check leaves its log in build/checks/views and
+# fails on a finding; check-views-selftest plants a fault in a copy of each view and must see it fail.
+VIEW_CHECKS := build/checks/views
+VIEW_SELFTEST := $(VIEW_CHECKS)/selftest
+.PHONY: check-views check-views-selftest
+check-views: $(VIEW_CHECKS)/lef.pass $(foreach corner,$(CORNERS),$(VIEW_CHECKS)/liberty_$(corner).pass) \
+  $(foreach mode,$(MODES),$(VIEW_CHECKS)/sdc_$(mode).pass)
+
+$(VIEW_CHECKS)/top.v: $(VIEWS)/backprojector.sdc scripts/views_top.py
+	@mkdir -p $(VIEW_CHECKS)
+	$(PYTHON) scripts/views_top.py $(VIEWS)/backprojector.v $@
+
+# Abstract: placed in a small top, pins held to the integration notes and to the GDS labels
+define check_lef
+	LEF=$(1) OUTPUT=$(2).tsv TOP=$(VIEW_CHECKS)/top.v $(OPENROAD) -no_splash -no_init -threads 1 -exit \
+	  scripts/views_lef.tcl > $(2).log 2>&1 || (tail -20 $(2).log; exit 1)
+	$(PYTHON_EXE) scripts/check_views_pins.py $(2).tsv $(VIEWS)/backprojector.gds $(VIEW_CHECKS)/top.v --log $(2).log \
+	  > $(2).txt 2>&1; status=$$?; cat $(2).txt; exit $$status
+endef
+$(VIEW_CHECKS)/lef.pass: $(VIEWS)/backprojector.sdc $(VIEWS)/backprojector.gds $(VIEW_CHECKS)/top.v scripts/views_lef.tcl \
+    scripts/check_views_pins.py
+	$(call check_lef,$(VIEWS)/backprojector.lef,$(VIEW_CHECKS)/lef)
+	@touch $@
+
+# Timing models: each port's slack on the model with the chip's constraints against the block's own at the
+# corner. The model leaves out the block's derates, which the comparison adds back, and the tolerance
+# covers the clock port's driver and the scalar check tables (runs/views_readback.rst).
+# write_timing_model writes one clock-to-output table, from the late path, so an output whose early path
+# is shorter reads better in the model. s_axis_tready has such a path (1.66 ns at slow in run 7); the check
+# prints it and passes it, and fails when it no longer differs.
+VIEW_TIMING_KNOWN := s_axis_tready:hold
+VIEW_TOLERANCE_NS := 0.1
+$(VIEW_CHECKS)/block_%.tsv: $(FLOW)/9_final.odb $(PARASITICS)/9_final_slow.spef $(SETTINGS) flow/constraints/func.sdc \
+    flow/constraints/block.sdc scripts/views_port_timing.tcl
+	@mkdir -p $(VIEW_CHECKS)
+	CORNER=$* SOURCE=block OUTPUT=$@ ODB=$(FLOW)/9_final.odb SPEF=$(PARASITICS)/9_final_$*.spef SDC=flow/constraints/func.sdc \
+	  THREADS=$(THREADS) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/views_port_timing.tcl \
+	  > $(VIEW_CHECKS)/block_$*.log 2>&1 || (tail -20 $(VIEW_CHECKS)/block_$*.log; exit 1)
+
+.SECONDARY: $(foreach corner,$(CORNERS),$(VIEW_CHECKS)/block_$(corner).tsv)
+
+# The constraints name the block as current design, which is the model's cell here and not the top.
+define check_liberty
+	CORNER=$(1) SOURCE=model OUTPUT=$(3).tsv LIBERTY=$(2) TOP=$(VIEW_CHECKS)/top.v SDC=$(VIEWS)/backprojector_func_$(1).sdc \
+	  $(STA) -no_splash -exit scripts/views_port_timing.tcl > $(3).log 2>&1 || (tail -20 $(3).log; exit 1)
+	@if grep -E "^(Warning|Error)" $(3).log | grep -v "current_design for other than top cell"; then \
+	  echo "the $(1) model or its constraints do not fit the top"; exit 1; fi
+	$(PYTHON) scripts/check_views_timing.py --block $(VIEW_CHECKS)/block_$(1).tsv --model $(3).tsv --corner $(1) \
+	  --tolerance $(VIEW_TOLERANCE_NS) $(foreach known,$(4),--known $(known)) > $(3).txt 2>&1; \
+	  status=$$?; cat $(3).txt; exit $$status
+endef
+$(VIEW_CHECKS)/liberty_%.pass: $(VIEWS)/backprojector_%.lib $(VIEWS)/backprojector_func_slow.sdc $(VIEW_CHECKS)/top.v \
+    $(VIEW_CHECKS)/block_%.tsv scripts/views_port_timing.tcl scripts/check_views_timing.py
+	$(call check_liberty,$*,$(VIEWS)/backprojector_$*.lib,$(VIEW_CHECKS)/liberty_$*,$(VIEW_TIMING_KNOWN))
+	@touch $@
+
+# Netlist and constraints of each mode. An object that matches nothing only warns in OpenSTA, so any
+# warning fails the check.
+define check_sdc
+	NETLIST=$(VIEWS)/backprojector.v SDCS="$(2)" $(STA) -no_splash -exit scripts/views_sdc.tcl > $(3).log 2>&1 \
+	  || (tail -20 $(3).log; exit 1)
+	@if grep -E "^(Warning|Error)" $(3).log; then echo "the $(1) constraints name what the netlist lacks"; exit 1; fi
+	@grep "constraints read" $(3).log
+endef
+$(VIEW_CHECKS)/sdc_%.pass: $(VIEWS)/backprojector.sdc $(VIEWS)/backprojector_%_slow.sdc scripts/views_sdc.tcl
+	@mkdir -p $(VIEW_CHECKS)
+	$(call check_sdc,$*,$(if $(filter func,$*),$(VIEWS)/backprojector.sdc) \
+	  $(foreach corner,$(CORNERS),$(VIEWS)/backprojector_$*_$(corner).sdc),$(VIEW_CHECKS)/sdc_$*)
+	@touch $@
+
+# A pin moved out of order and one renamed, a setup arc 0.3 ns too short, and a constraint on a port that
+# the netlist lacks
+check-views-selftest: $(VIEW_CHECKS)/top.v $(VIEW_CHECKS)/block_slow.tsv $(VIEWS)/backprojector_slow.lib \
+    $(VIEWS)/backprojector_func_slow.sdc
+	@rm -rf $(VIEW_SELFTEST)
+	$(PYTHON) scripts/views_plant.py tests/cases/views_faults.json --views $(VIEWS) --work $(VIEW_SELFTEST)
+	@! $(MAKE) --no-print-directory -s view-selftest-lef || { echo "the LEF check passed the planted abstract"; exit 1; }
+	@for fault in "port irq has no pin in the abstract" "the GDS labels irq, which the abstract lacks" \
+	    "pin m_axis_tready (x 1996.160 um) is not east of m_axis_tvalid"; do \
+	  grep -qF "$$fault" $(VIEW_SELFTEST)/lef.txt || { echo "missed: $$fault"; exit 1; }; done
+	@! $(MAKE) --no-print-directory -s view-selftest-liberty || { echo "the Liberty check passed the planted model"; exit 1; }
+	@grep -qF "m_axis_tready setup: the model reads" $(VIEW_SELFTEST)/liberty_slow.txt \
+	  || { echo "missed: the shifted setup arc of m_axis_tready"; exit 1; }
+	@! $(MAKE) --no-print-directory -s view-selftest-sdc || { echo "the SDC check passed the planted constraints"; exit 1; }
+	@grep -qF "port 's_axis_tkeep[0]' not found" $(VIEW_SELFTEST)/sdc_func.log \
+	  || { echo "missed: the constraint on s_axis_tkeep[0]"; exit 1; }
+	@echo "the read-back checks rejected every planted view"
+
+.PHONY: view-selftest-lef view-selftest-liberty view-selftest-sdc
+view-selftest-lef:
+	$(call check_lef,$(VIEW_SELFTEST)/backprojector.lef,$(VIEW_SELFTEST)/lef)
+view-selftest-liberty:
+	$(call check_liberty,slow,$(VIEW_SELFTEST)/backprojector_slow.lib,$(VIEW_SELFTEST)/liberty_slow,$(VIEW_TIMING_KNOWN))
+view-selftest-sdc:
+	$(call check_sdc,func,$(VIEW_SELFTEST)/backprojector_func_slow.sdc,$(VIEW_SELFTEST)/sdc_func)
 
 define openroad
 	@mkdir -p $(LOGS) $(FLOW)/reports
@@ -177,13 +283,68 @@ test-model:
 test-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
-test: test-model test-bench
+# Scheduler unit bench; a run passes when its last line before Verilator's own is BENCH PASS
+ISLIP_BUILD ?= build/islip
+ISLIP_RUNS := +test=vectors "+test=random +seed=1" "+test=random +seed=2"
+test-islip:
+	@mkdir -p $(ISLIP_BUILD)
+	verilator --binary --timing -Wno-fatal -j 2 --top-module islip_tb -Mdir $(ISLIP_BUILD) -o islip_tb \
+	  rtl/islip.sv tb/islip_tb.sv > $(ISLIP_BUILD)/verilator.log 2>&1 || { tail -n 20 $(ISLIP_BUILD)/verilator.log; exit 1; }
+	@for run in $(ISLIP_RUNS); do \
+	  echo "islip_tb $$run"; \
+	  $(ISLIP_BUILD)/islip_tb $$run > $(ISLIP_BUILD)/run.log 2>&1; status=$$?; \
+	  grep -v '^- ' $(ISLIP_BUILD)/run.log; \
+	  if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $(ISLIP_BUILD)/run.log | tail -n 1)" != "BENCH PASS" ]; then exit 1; fi; \
+	done
+
+test: test-model test-islip test-bench
+
+# Pin table of the integration notes, from the abstract that the design view writes
+pins: $(VIEWS)/backprojector.sdc
+	$(PYTHON) scripts/pin_table.py $(VIEWS)/backprojector.lef --output doc/pins.rst
+
+# A pin with a statement that the script does not read, a LEF cut off inside a pin and a missing LEF must
+# each fail, for that fault
+pins-selftest:
+	@mkdir -p $(FLOW)
+	@for case in "pins_unparsed.lef:unparsed line in pin scan_en" "pins_truncated.lef:the file ends inside pin scan_en" \
+	    "pins_missing.lef:No such file or directory"; do \
+	  lef=tests/cases/$${case%%:*}; fault=$${case#*:}; \
+	  $(PYTHON) scripts/pin_table.py $$lef --output $(FLOW)/pins_selftest.rst > $(FLOW)/pins_selftest.log 2>&1; \
+	  status=$$?; cat $(FLOW)/pins_selftest.log; \
+	  if [ $$status -eq 0 ]; then echo "pin_table.py passed $$lef"; exit 1; fi; \
+	  grep -qF "PIN TABLE FAILED: " $(FLOW)/pins_selftest.log && grep -qF "$$fault" $(FLOW)/pins_selftest.log \
+	    || { echo "missed: $$fault"; exit 1; }; \
+	done; echo "pin_table.py rejected the bad LEFs"
+
+# Static drop along the TopMetal1 VDD straps between TopMetal2 crossings, from sign-off's power of each instance
+KIT_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+SRAM_LEF := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lef/RM_IHPSG13_2P_1024x32_c2_bm_bist.lef
+STRAP_DROP ?= scripts/strap_drop.py
+strap-drop:
+	$(PYTHON) $(STRAP_DROP) $(SIGNOFF_OUT)/full/power/instances.tsv $(FLOW)/9_final.def \
+	  $(KIT_LEF)/sg13g2_tech.lef $(KIT_LEF)/sg13g2_stdcell.lef $(SRAM_LEF)
+
+# The one-strap case must give its closed-form drops, and the DEF without components must fail
+STRAP_CASE := tests/cases/strap_instances.tsv tests/cases/strap_grid.def tests/cases/strap_cells.lef
+strap-drop-selftest:
+	@out=$$($(PYTHON) $(STRAP_DROP) $(STRAP_CASE) --steps 400 500 1500) \
+	  || { echo "strap_drop.py failed on the one-strap case"; exit 1; }; \
+	echo "$$out"; \
+	for row in "400 0.542 0.0452 0.737" "500 0.875 0.0729 0.510" "1500 1.785 0.1488 1.000"; do \
+	  echo "$$out" | tr -s ' ' | sed 's/^ //' | grep -qxF "$$row" || { echo "missed: $$row"; exit 1; }; \
+	done; \
+	err=$$($(PYTHON) $(STRAP_DROP) tests/cases/strap_instances.tsv tests/cases/strap_no_components.def \
+	  tests/cases/strap_cells.lef 2>&1 >/dev/null); status=$$?; echo "$$err"; \
+	if [ $$status -eq 0 ]; then echo "strap_drop.py passed the DEF without components"; exit 1; fi; \
+	echo "$$err" | grep -qF "no COMPONENTS section" || { echo "missed: no COMPONENTS section"; exit 1; }; \
+	echo "strap_drop.py gave the closed-form drops and rejected the DEF without components"
 
 include model/murphi/model.mk
 include scripts/checks.mk
 
 # Continuous integration: the tests, the flow through placement and its checks
-ci: test check-floorplan-selftest place check-place check-floorplan signoff-early
+ci: test check-floorplan-selftest pins-selftest strap-drop-selftest place check-place check-floorplan signoff-early
 
 # Sign-off's constraint and tap checks on the placed database
 signoff-early: $(FLOW)/4_place.odb

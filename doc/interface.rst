@@ -380,6 +380,8 @@ Where requests meet
      - Outcome
    * - Two updates to one voxel in flight
      - Both are added; the bank forwards in-flight sums
+   * - Updates of several lanes for one bank in one cycle
+     - One is accepted, as the bank scheduler below decides
    * - Updates to one voxel from several lanes
      - Order free; the sum is exact unless it saturates
    * - Saturating voxel with contributions of both signs
@@ -404,3 +406,30 @@ Where requests meet
      - It starts a line, which finishes before the stop
    * - Counter at 0xFFFF_FFFF
      - Holds
+
+Bank scheduler
+~~~~~~~~~~~~~~
+
+The block has six ray lanes (``LANES``), and each lane has one request queue per bank. The request of lane i to
+bank j is up in every cycle in which that queue holds an update. It rises in the cycle after an update is pushed
+into the empty queue, and it falls only in the cycle after an accept has popped the queue's last update. The
+scheduler runs exactly one request-grant-accept iteration in every cycle:
+
+#. Grant. Every bank that is not held and has a request grants the requesting lane at or after its grant
+   pointer, counting up from the pointer and wrapping from lane 5 to lane 0. A held bank grants nothing.
+#. Accept. Every lane with at least one grant accepts the granting bank at or after its accept pointer, counting
+   up and wrapping from bank 7 to bank 0. The accepted update is popped in the same cycle.
+#. Pointer update. For every accept of bank j by lane i, the grant pointer of bank j moves to lane
+   (i + 1) mod 6 and the accept pointer of lane i moves to bank (j + 1) mod 8, from the next cycle. No other
+   pointer changes. A bank whose grant is not accepted and a held bank keep their grant pointers.
+
+Every pointer is 0 after ``rst_n``, and a start leaves the pointers as they are. Only retirement holds a bank,
+while dispatch waits for the half that the bank is still retiring (``RETIRE_HOLD_CYCLES`` counts these
+bank-cycles).
+
+A request waits at most 78 cycles in a row in which its bank is not held. It is accepted at the latest in the
+78th such cycle, counted from the cycle in which it rose or the cycle after the previous accept of the same
+queue. A held cycle starts the count again. Across held cycles there is no bound, because a lane can accept
+other banks while the bank it waits for is held, and so move its accept pointer past that bank. With L lanes
+and B banks the bound is L x B + (L - 1) x (B - 2), and it is reached: from reset, lane 5 can wait the full 78
+cycles for bank 7 when lanes 0 to 4 start to request bank 7 one after another at the cycles that delay it most.

@@ -44,6 +44,42 @@ load, so a single iteration reaches close to a full match. The letter comparing 
 parallel hierarchical matching (section IV) reports that iSLIP needs 2 to 3 iterations to converge at 16 ports.
 We run one iteration a cycle and rely on the queues to absorb the rest, which the cycle model measures.
 
+Scheduler wait
+~~~~~~~~~~~~~~
+
+The interface specification fixes the scheduler's pointer rules and bounds the wait of a request at
+L x B + (L - 1) x (B - 2) cycles in a row in which its bank is not held, which is 78 for our 6 lanes and 8 banks.
+Here is why. Take lane p waiting for bank j, and split its wait into runs of cycles in which j grants the same
+lane q. In every cycle of a run q holds a grant, so it accepts some bank. If that bank is not j, it lies between
+q's accept pointer and j, and the pointer moves to one past it, strictly closer to j. The pointer starts at most
+B - 1 = 7 banks short of j, so q accepts j in the run's 8th cycle at the latest. It starts 7 short only if q's
+last accept was j itself. Once q has held j's grant in this wait and accepted another bank, every later run of q
+lasts at most 7 cycles, and at most 6 if it is cut short.
+
+A run ends in one of two ways, because j's grant pointer moves only when j is accepted and a request never falls
+without an accept. Either q accepts j, or a lane between j's grant pointer and q that was not requesting j
+starts to, and takes the grant. Every lane that j grants before p lies between the grant pointer and p. Once it is
+accepted the pointer has passed it and does not come back before p is served. So each of the other L - 1 lanes
+is accepted at most once, and cuts in at most once. A lane with k runs spends at most 8 cycles if k = 1, and
+7 + (k - 2) x 6 + 7 = 8 + (k - 1) x 6 if k > 1. Summed over at most L lanes and L - 1 cuts, the wait is at most
+8L + 6(L - 1) = 78 cycles.
+
+The bound is reached. From reset, lane 5 requests bank 7 and takes banks 0 to 6 in turn, so its accept pointer
+reaches 7 after 7 cycles. In the next cycle lane 0 starts to request bank 7 and takes its grant. Lane 0 accepts
+banks 0 to 6 and then 7, in 8 cycles, while lane 5 accepts bank 0 once more. Lane 5 then takes banks 1 to 6 in
+6 cycles, and lane 1 cuts in just before lane 5 would accept bank 7. After lanes 2, 3 and 4 have done the same,
+lane 5 is accepted in its 78th cycle (7 + 5 x 8 + 4 x 6 + 7).
+
+A hold of bank j starts the count again, because while j is held the lanes can accept other banks and move their
+accept pointers past j. Only retirement holds a bank, so the bound covers every request outside a retire hold.
+
+Two checks stand behind the bound. The model tests search every pointer and request state at 2 lanes with 2
+and 3 banks and at 3 lanes with 2 banks, under every choice of later requests and holds of the other banks, and
+find the formula's value as the longest wait in each case. The ``islip`` unit bench (``make test-islip``)
+replays 4,298 cycles from the cycle model, the case above among them, compares every accept with the model and
+measures the wait of every request against the bound. On the frozen RTL its longest wait is 78 cycles
+(``make test-islip``, 2026-12-20).
+
 Band
 ~~~~
 

@@ -72,6 +72,41 @@ def _pick_table(width):
     return [[_first_from(mask, pointer, width) for pointer in range(width)] for mask in range(1 << width)]
 
 
+def wait_bound(lanes, banks=BANKS):
+    """Most cycles in a row, with its bank not held, that a request can stay up before it is accepted."""
+    return lanes * banks + (lanes - 1) * (banks - 2)
+
+
+class Scheduler:
+    """iSLIP with one request-grant-accept iteration per cycle, as the islip unit runs it."""
+
+    def __init__(self, lanes, banks=BANKS):
+        self.lanes = lanes
+        self.banks = banks
+        self.grant_pointer = [0] * banks
+        self.accept_pointer = [0] * lanes
+        self._grant_pick = _pick_table(lanes)
+        self._accept_pick = _pick_table(banks)
+
+    def step(self, bank_requests, hold=0):
+        """Takes a lane mask per bank and a mask of held banks, and returns the accepted (lane, bank) pairs
+        in lane order. The pointers of each accepted pair move one past its partner."""
+        granted_to = [0] * self.lanes
+        for bank in range(self.banks):
+            mask = bank_requests[bank]
+            if mask and not hold >> bank & 1:
+                granted_to[self._grant_pick[mask][self.grant_pointer[bank]]] |= 1 << bank
+        pairs = []
+        for lane in range(self.lanes):
+            offers = granted_to[lane]
+            if offers:
+                bank = self._accept_pick[offers][self.accept_pointer[lane]]
+                self.accept_pointer[lane] = (bank + 1) % self.banks
+                self.grant_pointer[bank] = (lane + 1) % self.lanes
+                pairs.append((lane, bank))
+        return pairs
+
+
 @dataclass
 class Result:
     lanes: int
@@ -125,15 +160,12 @@ def simulate(views, lanes=8, voq_depth=2, order="even_odd", lines=8, ray_interva
     rays_per_line = len(plan)
     last_tag1 = max(index for index, ray in enumerate(plan) if ray.tag == 1)
     result = Result(lanes, voq_depth, order if isinstance(order, str) else "custom", ray_interval, lines)
-    grant_pick = _pick_table(lanes)
-    accept_pick = _pick_table(BANKS)
+    scheduler = Scheduler(lanes)
 
     # request queues hold the half of each update; masks per bank (over lanes) and per lane (over banks)
     queues = [[deque() for _ in range(BANKS)] for _ in range(lanes)]
     bank_requests = [0] * BANKS
     lane_requests = [0] * lanes
-    grant_pointer = [0] * BANKS
-    accept_pointer = [0] * lanes
 
     # lanes
     lane_banks = [None] * lanes
@@ -225,21 +257,10 @@ def simulate(views, lanes=8, voq_depth=2, order="even_odd", lines=8, ray_interva
         for lane in range(lanes):
             if lane_requests[lane]:
                 requesting += 1
-        granted_to = [0] * lanes
-        for bank in range(BANKS):
-            mask = bank_requests[bank]
-            if mask and not hold >> bank & 1:
-                granted_to[grant_pick[mask][grant_pointer[bank]]] |= 1 << bank
+        pops = scheduler.step(bank_requests, hold)
         busy = 0
-        pops = []
-        for lane in range(lanes):
-            offers = granted_to[lane]
-            if offers:
-                bank = accept_pick[offers][accept_pointer[lane]]
-                accept_pointer[lane] = (bank + 1) % BANKS
-                grant_pointer[bank] = (lane + 1) % lanes
-                busy |= 1 << bank
-                pops.append((lane, bank))
+        for _, bank in pops:
+            busy |= 1 << bank
         result.lane_request_cycles += requesting
         result.grants += len(pops)
         if window_open:

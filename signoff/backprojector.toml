@@ -100,3 +100,10 @@ output_ns = [0.0, 5.0]
 module = "band_control"
 text = ["default: begin"]
 reason = "the engine state only takes its five named one-hot codes and a half state its three named codes, so no input reaches the default arm of either case"
+
+# Scheduler unit bench: replays the cycle model's scheduler and checks the wait bound. The mutation check
+# draws its mutants in the flattened top, so only coverage counts this bench.
+[[extra_bench]]
+top = "islip_tb"
+files = ["tb/islip_tb.sv"]
+plusargs = ["+test=vectors", "+test=random +seed=1"]
