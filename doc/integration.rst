@@ -24,23 +24,46 @@ typ         typ_1p20V_25C                    typ_1p20V_25C                    no
 fast        fast_1p32V_m40C                  fast_1p32V_m55C                  nominal, capacitance x 0.88
 =========== ================================ ================================ ==============================
 
-=========================== ======================================================================
-View                        Contents
-=========================== ======================================================================
-``backprojector.gds``       layout, with the SRAM and standard cells merged in
-``backprojector.lef``       abstract: outline, pins, and obstructions on Metal1 to TopMetal1
-``backprojector.v``         scan-inserted netlist, without filler cells
-``backprojector.sdc``       the functional-mode constraints used for sign-off
-``backprojector_slow.lib``  timing model at the slow corner
-``backprojector_typ.lib``   timing model at the typical corner
-``backprojector_fast.lib``  timing model at the fast corner
-``backprojector_slow.spef`` parasitics at the slow corner
-``backprojector_typ.spef``  parasitics at the typical corner
-``backprojector_fast.spef`` parasitics at the fast corner
-=========================== ======================================================================
+=============================== ======================================================================
+View                            Contents
+=============================== ======================================================================
+``backprojector.gds``           layout, with the SRAM and standard cells merged in
+``backprojector.lef``           abstract: outline, pins, and obstructions on Metal1 to TopMetal1
+``backprojector.v``             scan-inserted netlist, without filler cells
+``backprojector.sdc``           the functional-mode constraints used for sign-off
+``backprojector_func_*.sdc``    functional-mode constraints for the chip at each corner, naming ports only
+``backprojector_shift_*.sdc``   scan-shift constraints for the chip at each corner, naming ports only
+``backprojector_slow.lib``      timing model at the slow corner
+``backprojector_typ.lib``       timing model at the typical corner
+``backprojector_fast.lib``      timing model at the fast corner
+``backprojector_slow.spef``     parasitics at the slow corner
+``backprojector_typ.spef``      parasitics at the typical corner
+``backprojector_fast.spef``     parasitics at the fast corner
+=============================== ======================================================================
 
-.. Placeholder for the constraint files of both modes (func and shift) and the read-back checks that
-   make views runs on the views.
+The constraint files ``backprojector_func_CORNER.sdc`` and ``backprojector_shift_CORNER.sdc`` hold the block's
+constraints of each mode in terms of its ports alone: the clocks on ``clk`` and ``lite_clk``, the uncertainty
+and derates, the drivers and loads given below, the case analysis of the mode and its exceptions on ports. The
+port budgets count from the clock at the block's port registers, which the timing model hides behind the clock
+pin. In these files every input and output delay is therefore given against the clock pin, with the arrival of
+the clock at a port register near the mean added to an input delay and taken from an output delay (the late
+arrival for ``-max``, the early one for ``-min``). That arrival changes with the corner, so each corner has its
+own file, and the files of one mode differ only in these numbers. At the slow corner, for example,
+``m_axis_tready`` carries ``-max 6.7956`` against ``clk`` for its 4.0 ns budget. ``backprojector.sdc`` keeps
+the form that sign-off reads, against a register inside the block.
+
+``make views`` reads every view back before it ends (``runs/views_readback.rst``). It places the abstract in a
+small top and checks its pins against this note, the GDS labels and the router's pin access. It compares each
+timing model with the block's own port timing at its corner, within 0.1 ns, and reads the netlist with each
+constraint file.
+
+Two limits of the timing models should be known. A model holds one clock-to-output table per output, taken
+from the late path. ``s_axis_tready`` also has a much shorter early path, so its hold reads 1.66 ns (slow),
+0.99 ns (typical) and 0.62 ns (fast) better in the model than in the block, where the hold slack against the
+budget is 1.05, 0.62 and 0.38 ns. The models also leave out the block's own 5% derates, and the chip's derates
+do not scale their setup and hold arcs. The models therefore read input setup and hold better than the block's
+sign-off by up to 0.35 ns of setup on ``m_axis_tready`` and 0.21 ns of hold on ``s_axil_araddr[11]``, both at
+slow. The chip should time these ports against the budgets above rather than the models' margins.
 
 The timing models hold the block's own delays in the functional mode. Input drivers, derates and clock
 uncertainty were taken out of the constraints before the models were written, so the chip applies its own.
@@ -299,6 +322,7 @@ outside it or rest on assumptions that the chip should know about.
   (``scan_en`` at 0 with ``test_mode`` at 1) was neither timed nor simulated, and no test patterns or fault
   coverage exist. The SRAMs have no test access from the pins.
 - The search for clock-domain crossings covered the functional mode only, and checked their structure.
-- Sign-off does not compare the timing models with the layout.
+- Sign-off does not read the timing models. ``make views`` compares them with the block's own port timing
+  (``runs/views_readback.rst``), with the two limits given under Views.
 - The 0.1 ns skew between the clock pins, the density and the antenna ratios of nets that cross the block
   edge can only be checked on the chip.
