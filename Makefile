@@ -21,7 +21,7 @@ export THREADS PYTHON RTL_FILES
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts grt route eco final gds views signoff check-place check-floorplan check-floorplan-selftest signoff-early clean FORCE
-.PHONY: ci test test-model test-bench test-islip model pins pins-selftest strap-drop strap-drop-selftest
+.PHONY: ci test test-model test-bench test-islip test-probes model pins pins-selftest strap-drop strap-drop-selftest
 all: place
 
 # Inputs of each stage, by content
@@ -297,7 +297,34 @@ test-islip:
 	  if [ $$status -ne 0 ] || [ "$$(grep -v '^- ' $(ISLIP_BUILD)/run.log | tail -n 1)" != "BENCH PASS" ]; then exit 1; fi; \
 	done
 
-test: test-model test-islip test-bench
+# Bench with the checkers bound into the RTL. Sign-off's bench may not reach inside the design, so these runs
+# build it apart, with the kit's models of the clock gate and the SRAM. A run passes when its last line before
+# Verilator's own is BENCH PASS, and +probes makes it fail if the checkers are missing.
+PROBES_BUILD ?= build/probes
+PROBES_THREADS ?= 3
+KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
+test-probes:
+	@mkdir -p $(PROBES_BUILD)
+	$(PYTHON) -c "import re, sys; t = re.sub(r'\bspecify\b.*?\bendspecify\b', '', open(sys.argv[1]).read(), flags=re.S); \
+	  open(sys.argv[2], 'w').write(re.sub(r'\bdelayed_(\w+)', r'\1', t))" \
+	  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(PROBES_BUILD)/cells.v
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -j $(PROBES_THREADS) \
+	  --top-module backprojector_tb -Mdir $(PROBES_BUILD) -o bench -Itb \
+	  $(PROBES_BUILD)/cells.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+	  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  $(RTL_FILES) tb/backprojector_tb_pkg.sv tb/backprojector_probes.sv tb/backprojector_tb.sv \
+	  > $(PROBES_BUILD)/verilator.log 2>&1 || { tail -n 20 $(PROBES_BUILD)/verilator.log; exit 1; }
+	@status=0; for run in $(BENCH_RUNS); do \
+	  $(PROBES_BUILD)/bench $$run +period_ns=10 +probes > $(PROBES_BUILD)/$$run.log 2>&1 || status=1; \
+	  grep '^PROBES' $(PROBES_BUILD)/$$run.log | sed "s/^/$$run /"; \
+	  last=$$(grep -v '^- ' $(PROBES_BUILD)/$$run.log | tail -n 1); \
+	  if [ "$$last" != "BENCH PASS" ]; then echo "$$run: $$last"; status=1; fi; \
+	done; exit $$status
+
+test: test-model test-islip test-probes test-bench
 
 # Pin table of the integration notes, from the abstract that the design view writes
 pins: $(VIEWS)/backprojector.sdc

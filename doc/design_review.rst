@@ -37,9 +37,10 @@ by their plusargs (``test=NAME``).
      - serious
      - ``LANE_REQUEST_CYCLES`` counts every lane-cycle with a request, held cycles included. Retirement uses idle
        slots and holds a bank only when it lags.
-     - ``test=workload`` prints the grant figure. Every run compares the line, slice and update counters with
-       the bench's own count, but checks ``LANE_REQUEST_CYCLES`` only against ``GRANTS``. No test counts the
-       held lane-cycles by hand, so this finding's test is a miss.
+     - ``make test-probes``: at every stop of every run the bench compares ``LANE_REQUEST_CYCLES`` with a count
+       of the lanes' queue request vectors made by checkers bound into the RTL, held cycles included
+       (``test=stalls``). ``test=workload`` prints the grant figure. Sign-off's bench has no checkers and skips
+       the comparison.
    * - R4
      - After ``rst_n`` alone the slave still held its request toggle and the core, with its acknowledge reset,
        performed the last write again. ``lite_rst_n`` alone was the mirror case.
@@ -106,7 +107,10 @@ by their plusargs (``test=NAME``).
      - serious
      - Retirement starts only when every tag 1 ray has been dispatched and no lane, queue, crossbar register or
        bank pipeline holds an update for the half.
-     - Murphi band model (the weakened rule gives a counterexample); ``test=workload``, ``test=stalls``
+     - Murphi band model (the weakened rule gives a counterexample); ``make test-probes`` asserts the band rule
+       in every bank and fails ``test=workload`` and ``test=model`` with the lanes' claims forced off. With the
+       queues' claims forced off, alone or with the bank pipelines', no run breaks the rule or fails at the
+       ports, ``test=retire`` included, so the queue claims have no test (a miss).
    * - S4
      - The skew between the ``clk`` and ``lite_clk`` pins was bounded nowhere. A 0.3 ns late ``lite_clk`` breaks
        hold on the crossing paths while both the chip and the block sign off clean.

@@ -131,7 +131,38 @@ module backprojector_tb;
     end
   endfunction
 
+  // The checkers of backprojector_probes.sv are bound into RTL modules, so only a build of the bench with that file
+  // on the RTL has them. Their figures are printed at the end of every run, so that a run without them is never
+  // read as a pass of theirs, and +probes makes their absence an error.
+  int request_checks = 0;
+
+  function automatic bit probes_present();
+    return probe_lanes != 0 || probe_banks != 0 || probe_band_controls != 0;
+  endfunction
+
+  function automatic void report_probes();
+    if (!probes_present()) begin
+      if ($test$plusargs("probes")) error("+probes given, but no checker is bound into the design");
+      $display("PROBES none: no checker is bound into the design, so LANE_REQUEST_CYCLES was not counted %s",
+               "and the band rule was not checked");
+      return;
+    end
+    if (probe_lanes == 0 || probe_banks != 8 || probe_band_controls != 1) begin
+      error($sformatf("probes incomplete: %0d lanes, %0d banks, %0d band controllers", probe_lanes, probe_banks,
+                      probe_band_controls));
+    end
+    if (request_checks == 0) error("LANE_REQUEST_CYCLES was never compared with the lanes' request count");
+    if (probe_band_errors != 0) error($sformatf("%0d updates broke the band rule", probe_band_errors));
+    $display("PROBES lane requests: %0d lanes, %0d lane-cycles since the last start, %0d reads of %s compared",
+             probe_lanes, probe_lane_request_cycles, request_checks, "LANE_REQUEST_CYCLES");
+    $display("PROBES band rule: %0d banks, %0d retire reads, %0d updates of a retiring half %s, %0d behind it",
+             probe_banks, probe_retire_reads, probe_updates_ahead, "ahead of the sweep", probe_band_errors);
+    $display("PROBES retirement due and held back only by queued updates for %0d cycles, %s for %0d",
+             probe_queue_waits, "by queued or bank pipeline updates", probe_pipeline_waits);
+  endfunction
+
   task automatic finish_bench();
+    report_probes();
     $display("SUMMARY test %s: %0d cycles, %0d slices compared, %0d of %0d known voxels inside the clamps, %0d errors",
              test_name, cycle, slices_received_total, voxels_visible, voxels_known, errors);
     if (errors == 0) begin
@@ -849,6 +880,10 @@ module backprojector_tb;
     down_slice = null;
     up_slice = null;
     model_line_count = 0;
+
+    // No lane requests from IDLE until the start has cleared the counters, so the count can restart here
+    probe_lane_request_cycles = 0;
+
     model_updates = 0;
     updates_exact = 1'b1;
     model_framing_errors = 0;
@@ -1441,6 +1476,23 @@ module backprojector_tb;
     return longest;
   endfunction
 
+  // The request flags of the lanes' queues, counted by the checkers in RTL runs, must give LANE_REQUEST_CYCLES.
+  // The register takes two cycles to add a cycle's count, so no lane may have requested just before the read.
+  task automatic read_lane_request_cycles(string what, output logic [31:0] requests);
+    longint counted = probe_lane_request_cycles;
+    realtime quiet_since = $realtime - 3.0 * period_ns;
+    reg_read(LANE_REQUEST_CYCLES, requests);
+    if (!probes_present()) return;
+    request_checks++;
+    if (probe_lane_request_cycles != counted || probe_request_time > quiet_since) begin
+      error($sformatf("%s: lanes requested while LANE_REQUEST_CYCLES was read, so the count cannot be compared", what));
+    end
+    else if (32'(counted > 64'hFFFF_FFFF ? 64'hFFFF_FFFF : counted) != requests) begin
+      error($sformatf("%s: LANE_REQUEST_CYCLES %0d, the lanes' request flags give %0d lane-cycles", what, requests,
+                      counted));
+    end
+  endtask
+
   // Called in IDLE after a stop, when every counter is still
   task automatic check_counters(string what, longint stop_done_cycle);
     logic [31:0] value;
@@ -1456,7 +1508,7 @@ module backprojector_tb;
     reg_read(GRANTS, grants);
     reg_read(UPDATES, value);
     if (grants != value) error($sformatf("%s: GRANTS %0d differs from UPDATES %0d", what, grants, value));
-    reg_read(LANE_REQUEST_CYCLES, requests);
+    read_lane_request_cycles(what, requests);
     if (requests < grants) error($sformatf("%s: LANE_REQUEST_CYCLES %0d below GRANTS %0d", what, requests, grants));
     if (count >= 2) begin
       reg_expect(LINE_CYCLES_LAST, 32'(line_first_cycle[count - 1] - line_first_cycle[count - 2]),
@@ -1477,6 +1529,7 @@ module backprojector_tb;
     if (requests > 32'(10 * longint'(cycles))) error($sformatf("%s: LANE_REQUEST_CYCLES %0d too large", what, requests));
     reg_read(RETIRE_HOLD_CYCLES, value);
     if (value > 8 * cycles) error($sformatf("%s: RETIRE_HOLD_CYCLES %0d above 8 x CYCLES", what, value));
+    $display("NOTE: %s: LANE_REQUEST_CYCLES %0d, RETIRE_HOLD_CYCLES %0d", what, requests, value);
     check_saturated(what);
   endtask
 

@@ -10,6 +10,20 @@ package backprojector_tb_pkg;
 
   typedef logic [31:0] view_registers_t [9];
 
+  // Figures of the checkers bound into the RTL (backprojector_probes.sv). Each checker counts itself in at time 0,
+  // so a build without them shows zero checkers.
+  int probe_lanes = 0;
+  int probe_banks = 0;
+  int probe_band_controls = 0;
+  longint probe_lane_request_cycles = 0;
+  realtime probe_request_time = 0.0;
+  bit probe_half_retiring [2] = '{1'b0, 1'b0};
+  longint probe_retire_reads = 0;
+  longint probe_updates_ahead = 0;
+  longint probe_band_errors = 0;
+  longint probe_queue_waits = 0;
+  longint probe_pipeline_waits = 0;
+
   // Filter cases reached, for the directed filter run
   typedef struct {
     int ties_positive;

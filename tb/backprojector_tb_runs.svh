@@ -1016,15 +1016,17 @@
     set_view(v, -200.0, 264.0, 100.0, -36.0, 1.0 / 1024.0, 1.0 / 1024.0);
   endfunction
 
-  // Retirement while two banks are saturated, then the conversion's clamps at SHIFT 0. In the first part the tag 1
-  // and tag 2 views aim all six lanes at two banks, so the slice completed by the tag 1 view ends with updates
-  // queued behind those of the other half, and its retirement overlaps the tag 2 view's updates to those banks.
+  // Retirement while two banks are saturated, the conversion's clamps at SHIFT 0, and slices whose last updates wait
+  // in the request queues. In the first part the tag 1 and tag 2 views aim all six lanes at two banks, so the slice
+  // completed by the tag 1 view ends with updates queued behind those of the other half, and its retirement overlaps
+  // the tag 2 view's updates to those banks.
   task automatic run_retire();
     int patterns [4] = '{SMOOTH, SMOOTH, SMOOTH, SMOOTH};
     logic [31:0] grants;
     logic [31:0] requests;
     longint clamped_low;
-    watchdog_cycles = 160000;
+    longint queue_waits;
+    watchdog_cycles = 200000;
     power_on_reset();
     set_fan_below(0);
     set_view_diagonal(1);
@@ -1075,6 +1077,28 @@
              voxels_known, voxels_at_top, voxels_visible, clamped_low);
     if (voxels_at_top < 100 || clamped_low < 100 || voxels_visible < 1000) begin
       error("SHIFT 0: the slices do not reach both clamps and the range between them");
+    end
+
+    // Stragglers in row 0. Every tag 1 ray runs along row 0, so the last updates of the slice go to word 7 of each
+    // bank, the lowest word that the end of a ray can reach and one that the next sweep reads among its first.
+    // The fans of the other half keep the banks busy meanwhile. The retirement then becomes due while those
+    // updates still wait in the request queues, and only the queues' claims hold it back.
+    set_fan_below(0);
+    set_view(1, -1000.0, 0.5, 200.0, 0.0, 0.0, 1.0 / 128.0);
+    set_fan_below(2);
+    set_view(3, -1000.0, -0.5, 200.0, -0.9, 0.0, 0.8 / 128.0);
+    shift_shadow = 5'(choose_shift(patterns, 1020, 3));
+    write_configuration();
+    queue_waits = probe_queue_waits;
+    start_engine();
+    push_realign_beats(120);
+    for (int n = 0; n < 3; n++) push_line(patterns, 1020 + n);
+    wait_hub_drained("lines ending in row 0", 60000);
+    wait_slices(3, "slices ending in row 0");
+    stop_engine("stop after the lines ending in row 0");
+    check_counters("row 0", cycle);
+    if (probes_present() && probe_queue_waits == queue_waits) begin
+      error("row 0: no retirement was held back by queued updates alone");
     end
   endtask
 
