@@ -281,25 +281,44 @@ its sign-off figure is below that of VDD.
 Fill and density
 ----------------
 
-Every free site of the core holds a filler cell without active area, and the block has no metal or active
-fill. The kit's density rules therefore fail on the block alone. The figures below come from the kit's
-density deck (``run_drc.py --density_only``) on run 6b's GDS, over the whole die:
+The block is delivered without fill, and the chip fills it. Every free site of the core holds a filler cell
+without room for active fill, and the block has no metal or active fill shapes. The chip's fill step must
+cover the block's free area on every layer, with the usual spacing to the block's shapes, and the density rules
+must be checked on the chip.
 
-========== ======== =============
-Layer      Density  Rule
-========== ======== =============
-Activ      32.5%    35% to 55%
-GatPoly    25.2%    at least 15%
-Metal1     23.5%    35% to 60%
-Metal2     15.1%    35% to 60%
-Metal3     18.3%    35% to 60%
-Metal4     15.1%    35% to 60%
-Metal5     13.3%    35% to 60%
-TopMetal1  10.4%    25% to 70%
-========== ======== =============
+We tried the kit's own filler on a copy of run 7's GDS (``runs/fill.rst``). It fills only inside a seal ring,
+so it ran with a temporary frame around the die, and took 42 minutes and 23 GB on one thread. The kit's
+density deck gave the figures below over the die. The global rules count over the whole chip, so the chip can
+make up the block's shortfall in its own area. The windowed rules (800 x 800 um windows at a 400 um step)
+cannot be made up elsewhere.
 
-The chip's fill must cover the block's free area on every layer, with the usual spacing to the block's
-shapes, and density must be checked on the chip. The sign-off DRC of the block leaves the density rules out.
+========== ========== =========== ============= ==============================================
+Layer      No fill    Kit fill    Global rule   Windows under 25%, of 40 (lowest), after fill
+========== ========== =========== ============= ==============================================
+Activ      32.5%      34.3%       35% to 55%    none
+GatPoly    25.2%      26.2%       at least 15%  no window rule
+Metal1     23.5%      25.5%       35% to 60%    18 (14.2%)
+Metal2     15.1%      28.5%       35% to 60%    15 (11.6%)
+Metal3     18.3%      29.2%       35% to 60%    14 (14.3%)
+Metal4     15.1%      31.6%       35% to 60%    13 (13.1%)
+Metal5     13.3%      30.3%       35% to 60%    8 (19.2%)
+TopMetal1  10.4%      38.9%       25% to 70%    no window rule
+TopMetal2  0%         0%          25% to 70%    the chip's layer
+========== ========== =========== ============= ==============================================
+
+We leave the fill to the chip for three reasons. First, the kit's filler is built to run on the sealed chip,
+where it fills the block's area from the same shapes. Second, with the kit's fill the block still fails six
+global rules and 25 of its 40 windows, so filling it would not remove the chip's density check. Third, a
+filled block needs a new abstract (the fill reaches into the strip between the obstruction and the east edge),
+a new extraction and a repeat of the whole sign-off, all for fill that the chip would have to check again.
+
+The chip must note two consequences. The failing windows lie over the logic between the two SRAM columns
+(x = 400 to 2,800 um), where the kit's metal fill with its batch distances covers little of the free room, so
+the chip's fill over the block needs smaller distances to the block's wires or the windows stay under 25%.
+Activ fill cannot enter the standard-cell rows at all (the NWell spacing leaves no room for a fill square), so
+if the chip cannot reach 35% Activ in its own area, the block's filler cells would have to become decap cells,
+which would raise its Activ to about 37% (an estimate from cell areas, not built). The block's timing figures
+are without fill, so the chip must time the block with its fill in place.
 
 What was not checked
 --------------------
@@ -324,5 +343,5 @@ outside it or rest on assumptions that the chip should know about.
 - The search for clock-domain crossings covered the functional mode only, and checked their structure.
 - Sign-off does not read the timing models. ``make views`` compares them with the block's own port timing
   (``runs/views_readback.rst``), with the two limits given under Views.
-- The 0.1 ns skew between the clock pins, the density and the antenna ratios of nets that cross the block
-  edge can only be checked on the chip.
+- The 0.1 ns skew between the clock pins, the density, the fill's effect on timing and the antenna ratios of
+  nets that cross the block edge can only be checked on the chip.
