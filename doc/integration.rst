@@ -7,8 +7,10 @@ pins are the TopMetal1 straps over the whole die. Signals use Metal1 to Metal5 i
 TopMetal2 is left to the chip. This note lists what the chip must provide and check around the block. Port
 functions are in the interface specification, and the reasons behind the numbers are in the plan.
 
-Unless a figure says otherwise, it comes from run 7, which is ``make signoff`` in a clean checkout of commit
-8c18c87 on 2026-12-20 (the sign-off candidate). Its views are the ones described here.
+The views described here are those of release 1.0, run 8: ``make signoff`` in a clean checkout of commit 80a07ca
+on 2026-12-20. Run 8's final database, GDS, abstract, netlist, timing models and parasitics are those of run 7
+(commit 8c18c87) byte for byte, apart from the dates in their headers, so the figures below that were measured
+on run 7's files hold for run 8, and each says which run it comes from.
 
 Views
 -----
@@ -233,7 +235,7 @@ Metal5 and      ring        5.0        n/a          around the core, 4.5 um outs
 TopMetal1
 =============== =========== ========== ============ ==================================================
 
-The power below is run 7's sign-off figure for the sustained workload of the testbench (``test=workload``),
+The power below is the sign-off figure of runs 7 and 8 for the sustained workload of the testbench (``test=workload``),
 which runs the engine at its full line rate with the slice stream always ready. It was computed at the typical
 corner in the functional mode, over 1,012.8 us of the workload (129.1 uJ).
 
@@ -313,8 +315,10 @@ filled block needs a new abstract (the fill reaches into the strip between the o
 a new extraction and a repeat of the whole sign-off, all for fill that the chip would have to check again.
 
 The chip must note two consequences. The failing windows lie over the logic between the two SRAM columns
-(x = 400 to 2,800 um), where the kit's metal fill with its batch distances covers little of the free room, so
-the chip's fill over the block needs smaller distances to the block's wires or the windows stay under 25%.
+(x = 400 to 2,800 um), where the kit's metal fill with its batch distances covers little of the free room. At
+the smallest distance that the kit's metal filler allows (0.42 um), five windows still fail, on Metal3 (lowest
+21.5%) and Metal2 (lowest 21.7%), while Metal2 to Metal5 pass globally (``runs/fill.rst``). The chip's fill over
+the block therefore needs a finer pattern than the kit's on those two layers, or those windows stay under 25%.
 Activ fill cannot enter the standard-cell rows at all (the NWell spacing leaves no room for a fill square), so
 if the chip cannot reach 35% Activ in its own area, the block's filler cells would have to become decap cells,
 which would raise its Activ to about 37% (an estimate from cell areas, not built). The block's timing figures
@@ -323,8 +327,8 @@ are without fill, so the chip must time the block with its fill in place.
 What was not checked
 --------------------
 
-Run 7's sign-off passed every check except the line budget that was then listed as open. The following were
-outside it or rest on assumptions that the chip should know about.
+Run 8's sign-off passed every check with the release bars and nothing open. The following were outside it or
+rest on assumptions that the chip should know about.
 
 - The SRAMs are black boxes in DRC and LVS. Their timing comes from the kit's Liberty views at all three
   corners, so no figure rests on a typical-only model, and sign-off derated them by 5% like the cells. The
