@@ -35,4 +35,6 @@ Run Date       RTL and flow                         Stage        WNS ns TNS ns H
                on run 6's routed database
 7   2026-12-20 8c18c87, the whole make signoff;     route, ECO   +0.483 0.000  +0.048  n/a  0   1,444,825 (48%)
                every database as in runs 6 and 6b
+8   2026-12-20 80a07ca, release 1.0, the whole      route, ECO   +0.483 0.000  +0.048  n/a  0   1,444,825 (48%)
+               make signoff; databases as in run 7
 === ========== ==================================== ============ ====== ====== ======= ==== === ====================
