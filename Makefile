@@ -118,26 +118,49 @@ gds: $(FLOW)/9_final.gds
 $(FLOW)/9_final.gds: $(FLOW)/9_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(FLOW)/9_final.def $@ > $(LOGS)/9_gds.log 2>&1 || (tail -20 $(LOGS)/9_gds.log; exit 1)
 
-# Hand-off views; each timing model is written in a session with its corner alone
+# Hand-off views
 VIEWS := build/views
-VIEW_INPUTS := $(FLOW)/9_final.odb $(PARASITICS)/9_final_slow.spef $(SETTINGS) flow/views.tcl
+VIEW_INPUTS := $(FLOW)/9_final.odb $(PARASITICS)/9_final_slow.spef $(SETTINGS)
 CORNERS := slow typ fast
 MODES := func shift
-views: $(VIEWS)/backprojector.gds $(foreach corner,$(CORNERS),$(VIEWS)/backprojector_$(corner).lib $(VIEWS)/backprojector_$(corner).spef) \
+MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(foreach side,late early,\
+  $(VIEWS)/backprojector_$(mode)_$(corner)_$(side).lib)))
+views: $(VIEWS)/backprojector.gds $(foreach corner,$(CORNERS),$(VIEWS)/backprojector_$(corner).spef) $(MODELS) \
   $(foreach mode,$(MODES),$(VIEWS)/backprojector_$(mode)_slow.sdc) check-views
-$(VIEWS)/backprojector.sdc: $(VIEW_INPUTS) flow/constraints/func.sdc flow/constraints/block.sdc
+$(VIEWS)/backprojector.sdc: $(VIEW_INPUTS) flow/views.tcl flow/constraints/func.sdc flow/constraints/block.sdc
 	@mkdir -p $(VIEWS)
-	VIEW=design $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $(LOGS)/views_design.log 2>&1 \
+	$(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $(LOGS)/views_design.log 2>&1 \
 	  || (tail -20 $(LOGS)/views_design.log; exit 1)
-$(VIEWS)/backprojector_%.lib: $(VIEWS)/backprojector.sdc
-	VIEW=$* $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
-	  || (tail -20 $(LOGS)/views_$*.log; exit 1)
 $(VIEWS)/backprojector_%.spef: $(PARASITICS)/9_final_slow.spef
 	@mkdir -p $(VIEWS)
 	cp $(PARASITICS)/9_final_$*.spef $@
 $(VIEWS)/backprojector.gds: $(FLOW)/9_final.gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
+
+# Timing models, a late and an early library for each mode and corner. The port arcs are measured on the
+# block in a session with the corner alone, and the driver delay that the chip adds is measured apart.
+# The derates are the block's own (flow/constraints/block.sdc); they scale the load slope of the outputs.
+VIEW_WORK := $(VIEWS)/work
+VIEW_DERATES := --derate-late 1.05 --derate-early 0.95
+mode_of = $(word 1,$(subst _, ,$(1)))
+corner_of = $(word 2,$(subst _, ,$(1)))
+$(VIEW_WORK)/arcs_%.tsv: $(VIEW_INPUTS) flow/views_model.tcl flow/constraints/func.sdc flow/constraints/shift.sdc \
+    flow/constraints/block.sdc
+	@mkdir -p $(VIEW_WORK) $(LOGS)
+	MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit \
+	  flow/views_model.tcl > $(LOGS)/views_arcs_$*.log 2>&1 || (tail -20 $(LOGS)/views_arcs_$*.log; exit 1)
+$(VIEW_WORK)/drive_%.tsv: $(VIEW_WORK)/arcs_%.tsv scripts/views_drive.tcl
+	CORNER=$(call corner_of,$*) ARCS=$< OUTPUT=$@ $(STA) -no_splash -exit scripts/views_drive.tcl \
+	  > $(LOGS)/views_drive_$*.log 2>&1 || (tail -20 $(LOGS)/views_drive_$*.log; exit 1)
+$(VIEWS)/backprojector_%_late.lib $(VIEWS)/backprojector_%_early.lib: $(VIEW_WORK)/arcs_%.tsv $(VIEW_WORK)/drive_%.tsv \
+    scripts/views_liberty.py
+	for side in late early; do \
+	  $(PYTHON) scripts/views_liberty.py --skeleton $(VIEW_WORK)/skeleton_$*.lib --arcs $(VIEW_WORK)/arcs_$*.tsv \
+	    --drive $(VIEW_WORK)/drive_$*.tsv --side $$side $(VIEW_DERATES) --output $(VIEWS)/backprojector_$*_$$side.lib \
+	    || exit 1; done
+.SECONDARY: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEW_WORK)/arcs_$(mode)_$(corner).tsv \
+  $(VIEW_WORK)/drive_$(mode)_$(corner).tsv))
 
 # The chip's constraints of each mode, naming ports alone, one file for each corner
 $(VIEWS)/backprojector_%_slow.sdc $(VIEWS)/backprojector_%_typ.sdc $(VIEWS)/backprojector_%_fast.sdc: $(FLOW)/9_final.odb \
@@ -146,12 +169,22 @@ $(VIEWS)/backprojector_%_slow.sdc $(VIEWS)/backprojector_%_typ.sdc $(VIEWS)/back
 	MODE=$* $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views_sdc.tcl > $(LOGS)/views_sdc_$*.log 2>&1 \
 	  || (tail -20 $(LOGS)/views_sdc_$*.log; exit 1)
 
+# Arrivals from the two test pins, which both signed-off modes hold constant (doc/integration.rst, Scan)
+.PHONY: static-inputs
+static-inputs: $(FLOW)/9_final.odb $(PARASITICS)/9_final_slow.spef scripts/static_inputs.tcl
+	@mkdir -p build/checks
+	@for corner in slow fast; do \
+	  CORNER=$$corner $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/static_inputs.tcl \
+	    > build/checks/static_inputs_$$corner.log 2>&1 || { tail -20 build/checks/static_inputs_$$corner.log; exit 1; }; \
+	  grep -E "^(scan_en|test_mode) " build/checks/static_inputs_$$corner.log; done
+
 # Read-back of the views as the chip uses them. Each check leaves its log in build/checks/views and
 # fails on a finding; check-views-selftest plants a fault in a copy of each view and must see it fail.
 VIEW_CHECKS := build/checks/views
 VIEW_SELFTEST := $(VIEW_CHECKS)/selftest
 .PHONY: check-views check-views-selftest
-check-views: $(VIEW_CHECKS)/lef.pass $(foreach corner,$(CORNERS),$(VIEW_CHECKS)/liberty_$(corner).pass) \
+check-views: $(VIEW_CHECKS)/lef.pass \
+  $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEW_CHECKS)/liberty_$(mode)_$(corner).pass)) \
   $(foreach mode,$(MODES),$(VIEW_CHECKS)/sdc_$(mode).pass)
 
 $(VIEW_CHECKS)/top.v: $(VIEWS)/backprojector.sdc scripts/views_top.py
@@ -170,36 +203,37 @@ $(VIEW_CHECKS)/lef.pass: $(VIEWS)/backprojector.sdc $(VIEWS)/backprojector.gds $
 	$(call check_lef,$(VIEWS)/backprojector.lef,$(VIEW_CHECKS)/lef)
 	@touch $@
 
-# Timing models: each port's slack on the model with the chip's constraints against the block's own at the
-# corner. The model leaves out the block's derates, which the comparison adds back, and the tolerance
-# covers the clock port's driver and the scalar check tables (runs/views_readback.rst).
-# write_timing_model writes one clock-to-output table, from the late path, so an output whose early path
-# is shorter reads better in the model. s_axis_tready has such a path (1.66 ns at slow in run 7); the check
-# prints it and passes it, and fails when it no longer differs.
-VIEW_TIMING_KNOWN := s_axis_tready:hold
-VIEW_TOLERANCE_NS := 0.1
+# Timing models: each port's slack on the models with the chip's constraints against the block's own, per
+# mode and corner. A model may read better than the block by no more than the tolerance derived in
+# runs/views_readback.rst, and worse by no more than 0.1 ns.
+VIEW_BETTER_NS := 0.01
+VIEW_WORSE_NS := 0.1
 $(VIEW_CHECKS)/block_%.tsv: $(FLOW)/9_final.odb $(PARASITICS)/9_final_slow.spef $(SETTINGS) flow/constraints/func.sdc \
-    flow/constraints/block.sdc scripts/views_port_timing.tcl
+    flow/constraints/shift.sdc flow/constraints/block.sdc scripts/views_port_timing.tcl
 	@mkdir -p $(VIEW_CHECKS)
-	CORNER=$* SOURCE=block OUTPUT=$@ ODB=$(FLOW)/9_final.odb SPEF=$(PARASITICS)/9_final_$*.spef SDC=flow/constraints/func.sdc \
+	CORNER=$(call corner_of,$*) SOURCE=block OUTPUT=$@ ODB=$(FLOW)/9_final.odb \
+	  SPEF=$(PARASITICS)/9_final_$(call corner_of,$*).spef SDC=flow/constraints/$(call mode_of,$*).sdc \
 	  THREADS=$(THREADS) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/views_port_timing.tcl \
 	  > $(VIEW_CHECKS)/block_$*.log 2>&1 || (tail -20 $(VIEW_CHECKS)/block_$*.log; exit 1)
 
-.SECONDARY: $(foreach corner,$(CORNERS),$(VIEW_CHECKS)/block_$(corner).tsv)
+.SECONDARY: $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(VIEW_CHECKS)/block_$(mode)_$(corner).tsv))
 
-# The constraints name the block as current design, which is the model's cell here and not the top.
+# Arguments: mode_corner, late model, early model, output stem. The constraints name the block as current
+# design, which is the model's cell here and not the top.
 define check_liberty
-	CORNER=$(1) SOURCE=model OUTPUT=$(3).tsv LIBERTY=$(2) TOP=$(VIEW_CHECKS)/top.v SDC=$(VIEWS)/backprojector_func_$(1).sdc \
-	  $(STA) -no_splash -exit scripts/views_port_timing.tcl > $(3).log 2>&1 || (tail -20 $(3).log; exit 1)
-	@if grep -E "^(Warning|Error)" $(3).log | grep -v "current_design for other than top cell"; then \
-	  echo "the $(1) model or its constraints do not fit the top"; exit 1; fi
-	$(PYTHON) scripts/check_views_timing.py --block $(VIEW_CHECKS)/block_$(1).tsv --model $(3).tsv --corner $(1) \
-	  --tolerance $(VIEW_TOLERANCE_NS) $(foreach known,$(4),--known $(known)) > $(3).txt 2>&1; \
-	  status=$$?; cat $(3).txt; exit $$status
+	CORNER=$(call corner_of,$(1)) SOURCE=model OUTPUT=$(4).tsv LIBERTY_LATE=$(2) LIBERTY_EARLY=$(3) \
+	  TOP=$(VIEW_CHECKS)/top.v SDC=$(VIEWS)/backprojector_$(1).sdc \
+	  $(STA) -no_splash -exit scripts/views_port_timing.tcl > $(4).log 2>&1 || (tail -20 $(4).log; exit 1)
+	@if grep -E "^(Warning|Error)" $(4).log | grep -v "current_design for other than top cell"; then \
+	  echo "the $(1) models or their constraints do not fit the top"; exit 1; fi
+	$(PYTHON) scripts/check_views_timing.py --block $(VIEW_CHECKS)/block_$(1).tsv --model $(4).tsv \
+	  --label "$(call mode_of,$(1)), $(call corner_of,$(1))" --better $(VIEW_BETTER_NS) --worse $(VIEW_WORSE_NS) \
+	  > $(4).txt 2>&1; status=$$?; cat $(4).txt; exit $$status
 endef
-$(VIEW_CHECKS)/liberty_%.pass: $(VIEWS)/backprojector_%.lib $(VIEWS)/backprojector_func_slow.sdc $(VIEW_CHECKS)/top.v \
+$(VIEW_CHECKS)/liberty_%.pass: $(VIEWS)/backprojector_%_late.lib $(VIEWS)/backprojector_%_early.lib \
+    $(VIEWS)/backprojector_func_slow.sdc $(VIEWS)/backprojector_shift_slow.sdc $(VIEW_CHECKS)/top.v \
     $(VIEW_CHECKS)/block_%.tsv scripts/views_port_timing.tcl scripts/check_views_timing.py
-	$(call check_liberty,$*,$(VIEWS)/backprojector_$*.lib,$(VIEW_CHECKS)/liberty_$*,$(VIEW_TIMING_KNOWN))
+	$(call check_liberty,$*,$(VIEWS)/backprojector_$*_late.lib,$(VIEWS)/backprojector_$*_early.lib,$(VIEW_CHECKS)/liberty_$*)
 	@touch $@
 
 # Netlist and constraints of each mode. An object that matches nothing only warns in OpenSTA, so any
@@ -216,29 +250,40 @@ $(VIEW_CHECKS)/sdc_%.pass: $(VIEWS)/backprojector.sdc $(VIEWS)/backprojector_%_s
 	  $(foreach corner,$(CORNERS),$(VIEWS)/backprojector_$*_$(corner).sdc),$(VIEW_CHECKS)/sdc_$*)
 	@touch $@
 
-# A pin moved out of order and one renamed, a setup arc 0.3 ns too short, and a constraint on a port that
-# the netlist lacks
-check-views-selftest: $(VIEW_CHECKS)/top.v $(VIEW_CHECKS)/block_slow.tsv $(VIEWS)/backprojector_slow.lib \
-    $(VIEWS)/backprojector_func_slow.sdc
+# Planted views: a pin moved out of order and one renamed; release 1.0's model faults (the late library read
+# as the early one, and the block's derates left out) and a scan arc 0.05 ns too short in shift mode; a
+# constraint on a port that the netlist lacks
+VIEW_LIBERTY_FAULTS := early_is_late no_derates shift_scan_setup
+check-views-selftest: $(VIEW_CHECKS)/top.v $(VIEW_CHECKS)/block_func_slow.tsv $(VIEW_CHECKS)/block_shift_slow.tsv \
+    $(VIEWS)/backprojector_func_slow_late.lib $(VIEWS)/backprojector_shift_slow_late.lib $(VIEWS)/backprojector_func_slow.sdc \
+    $(VIEWS)/backprojector_shift_slow.sdc
 	@rm -rf $(VIEW_SELFTEST)
 	$(PYTHON) scripts/views_plant.py tests/cases/views_faults.json --views $(VIEWS) --work $(VIEW_SELFTEST)
 	@! $(MAKE) --no-print-directory -s view-selftest-lef || { echo "the LEF check passed the planted abstract"; exit 1; }
 	@for fault in "port irq has no pin in the abstract" "the GDS labels irq, which the abstract lacks" \
 	    "pin m_axis_tready (x 1996.160 um) is not east of m_axis_tvalid"; do \
 	  grep -qF "$$fault" $(VIEW_SELFTEST)/lef.txt || { echo "missed: $$fault"; exit 1; }; done
-	@! $(MAKE) --no-print-directory -s view-selftest-liberty || { echo "the Liberty check passed the planted model"; exit 1; }
-	@grep -qF "m_axis_tready setup: the model reads" $(VIEW_SELFTEST)/liberty_slow.txt \
-	  || { echo "missed: the shifted setup arc of m_axis_tready"; exit 1; }
+	@for fault in $(VIEW_LIBERTY_FAULTS); do \
+	  ! $(MAKE) --no-print-directory -s view-selftest-liberty FAULT=$$fault \
+	    || { echo "the Liberty check passed the planted models ($$fault)"; exit 1; }; done
+	@grep -qF "s_axis_tready hold: the model reads" $(VIEW_SELFTEST)/liberty_early_is_late.txt \
+	  || { echo "missed: the early path of s_axis_tready"; exit 1; }
+	@grep -qF "m_axis_tready setup: the model reads" $(VIEW_SELFTEST)/liberty_no_derates.txt \
+	  || { echo "missed: the derates of m_axis_tready"; exit 1; }
+	@grep -qF "scan_in[3] setup: the model reads" $(VIEW_SELFTEST)/liberty_shift_scan_setup.txt \
+	  || { echo "missed: the shifted setup arc of scan_in[3]"; exit 1; }
 	@! $(MAKE) --no-print-directory -s view-selftest-sdc || { echo "the SDC check passed the planted constraints"; exit 1; }
 	@grep -qF "port 's_axis_tkeep[0]' not found" $(VIEW_SELFTEST)/sdc_func.log \
 	  || { echo "missed: the constraint on s_axis_tkeep[0]"; exit 1; }
 	@echo "the read-back checks rejected every planted view"
 
 .PHONY: view-selftest-lef view-selftest-liberty view-selftest-sdc
+view-selftest-liberty: VIEW_FAULT = $(shell cat $(VIEW_SELFTEST)/$(FAULT).view)
+view-selftest-liberty: VIEW_FAULT_STEM = $(VIEW_SELFTEST)/$(FAULT)
 view-selftest-lef:
 	$(call check_lef,$(VIEW_SELFTEST)/backprojector.lef,$(VIEW_SELFTEST)/lef)
 view-selftest-liberty:
-	$(call check_liberty,slow,$(VIEW_SELFTEST)/backprojector_slow.lib,$(VIEW_SELFTEST)/liberty_slow,$(VIEW_TIMING_KNOWN))
+	$(call check_liberty,$(VIEW_FAULT),$(VIEW_FAULT_STEM)_late.lib,$(VIEW_FAULT_STEM)_early.lib,$(VIEW_SELFTEST)/liberty_$(FAULT))
 view-selftest-sdc:
 	$(call check_sdc,func,$(VIEW_SELFTEST)/backprojector_func_slow.sdc,$(VIEW_SELFTEST)/sdc_func)
 
@@ -383,7 +428,7 @@ signoff-early: $(FLOW)/4_place.odb
 FINAL_CHECKS := CHECK_ODB=$(FLOW)/9_final.odb CHECK_SPEF=$(PARASITICS)/9_final_CORNER.spef
 signoff: views
 	@status=0; \
-	$(MAKE) --no-print-directory -k check-scan check-reset-x measure check-views-selftest $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k check-scan check-reset-x measure check-views-selftest static-inputs $(FINAL_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(RECORD) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory strap-drop || status=1; \
 	exit $$status

@@ -35,9 +35,8 @@ View                            Contents
 ``backprojector.sdc``           the functional-mode constraints used for sign-off
 ``backprojector_func_*.sdc``    functional-mode constraints for the chip at each corner, naming ports only
 ``backprojector_shift_*.sdc``   scan-shift constraints for the chip at each corner, naming ports only
-``backprojector_slow.lib``      timing model at the slow corner
-``backprojector_typ.lib``       timing model at the typical corner
-``backprojector_fast.lib``      timing model at the fast corner
+``backprojector_func_*.lib``    functional-mode timing models, a late and an early one at each corner
+``backprojector_shift_*.lib``   scan-shift timing models, a late and an early one at each corner
 ``backprojector_slow.spef``     parasitics at the slow corner
 ``backprojector_typ.spef``      parasitics at the typical corner
 ``backprojector_fast.spef``     parasitics at the fast corner
@@ -54,31 +53,65 @@ own file, and the files of one mode differ only in these numbers. At the slow co
 ``m_axis_tready`` carries ``-max 6.7956`` against ``clk`` for its 4.0 ns budget. ``backprojector.sdc`` keeps
 the form that sign-off reads, against a register inside the block.
 
-``make views`` reads every view back before it ends (``runs/views_readback.rst``). It places the abstract in a
-small top and checks its pins against this note, the GDS labels and the router's pin access. It compares each
-timing model with the block's own port timing at its corner, within 0.1 ns, and reads the netlist with each
-constraint file.
-
-Two limits of the timing models should be known. A model holds one clock-to-output table per output, taken
-from the late path. ``s_axis_tready`` also has a much shorter early path, so its hold reads 1.66 ns (slow),
-0.99 ns (typical) and 0.62 ns (fast) better in the model than in the block, where the hold slack against the
-budget is 1.05, 0.62 and 0.38 ns. The models also leave out the block's own 5% derates, and the chip's derates
-do not scale their setup and hold arcs. The models therefore read input setup and hold better than the block's
-sign-off by up to 0.35 ns of setup on ``m_axis_tready`` and 0.21 ns of hold on ``s_axil_araddr[11]``, both at
-slow. The chip should time these ports against the budgets above rather than the models' margins.
-
-The timing models hold the block's own delays in the functional mode. Input drivers, derates and clock
-uncertainty were taken out of the constraints before the models were written, so the chip applies its own.
-Each model gives the insertion delay of both clock trees, setup and hold at the stream and register port
-inputs, and clock-to-output at every output, against the clock of that port. ``scan_en``,
-``test_mode``, ``scan_in`` and the unused address bits 1:0 of the register port have no arcs. Each reset pin
-has a setup arc to its clock, which the model writer derived from the block's internal bound on the reset
-wires. The resets are asynchronous at the pins, so in the functional mode the chip can cut these arcs with a
-false path. Paths between ``clk`` and ``lite_clk`` stay inside the block and are not in the models.
-
 The obstructions cover x = 0 to 3,393.30 um over the full height on every layer up to TopMetal1. The strip
 between x = 3,393.30 um and the east edge holds no shape of the block other than its boundary, which we checked
 in run 7's GDS with KLayout.
+
+Timing models
+-------------
+
+Each mode has its own models, and each corner a late and an early library of the same cell,
+``backprojector``. The chip reads the pair of the mode and corner that it times, the late one for its late
+analysis and the early one for its early analysis. In OpenSTA, for the functional mode at the slow corner:
+
+.. code-block:: tcl
+
+   read_liberty -max backprojector_func_slow_late.lib
+   read_liberty -min backprojector_func_slow_early.lib
+   set_timing_derate -early -cell_delay 1.0 [get_cells u_block]
+   set_timing_derate -late -cell_delay 1.0 [get_cells u_block]
+
+The figures in the models already hold the block's 5% derates (0.95 early, 1.05 late on cells and wires),
+so the chip applies no derate of its own to the macro's arcs. The two ``set_timing_derate`` lines above keep
+the chip's global derates off the macro instance (here ``u_block``). The setup and hold arcs are check arcs,
+which a ``-cell_delay`` derate leaves alone, and the chip must not put a ``-cell_check`` derate on them.
+The clock's path up to the macro's pin, the input drivers and the output loads are the chip's, and get the
+chip's derates as usual. The uncertainty is the chip's too. None of it is in the models.
+
+=============================== =========================================================================
+Arc                             Figure, measured on the block at the model's corner in its mode
+=============================== =========================================================================
+setup of an input               latest data arrival at a capturing flip-flop, plus its setup time, minus
+                                the earliest capture clock arrival there
+hold of an input                latest capture clock arrival, plus the hold time, minus the earliest data
+                                arrival
+clock to output, late library   latest arrival at the port through the clock tree and the data path
+clock to output, early library  earliest arrival, from the shortest such path
+setup of a reset                delay to the farthest reset pin plus its recovery time, without clock
+                                latency, for the chip's maximum-delay bound on the reset wires
+=============================== =========================================================================
+
+Every figure counts from the macro's pin. The clock's wire from ``clk`` to the first buffer of the tree is
+1.2 mm long and is part of the arcs. The pin capacitance of every input is its whole net inside the block,
+so that the chip's driver sees the same load as the block's sign-off, which assumed an ``sg13g2_buf_4`` at
+every input. An output's clock-to-output table is exact at the load of the port budgets and follows the port
+buffer's slope, derated, at other loads. The early library differs from the late one only in its
+clock-to-output tables. The largest difference is at ``s_axis_tready``, whose earliest path starts at
+``u_ingress.discarding`` and whose latest at the band control: 3.58 ns against 6.64 ns at the slow corner,
+without the clock driver. The models also carry the insertion delay of each clock tree as information, but
+no timing check uses it.
+
+The functional models time the stream, register and interrupt ports. The shift models time every port that
+the shift-mode constraints time, the scan ports among them, at the 20 MHz shift clock. ``scan_in`` and
+``scan_out`` have no arcs in the functional models, nor ``scan_en`` and ``test_mode`` in either mode, because
+they are held constant there (see Scan).
+
+``make views`` reads every model back in a small top with the chip's constraints of its mode and corner, and
+compares each port's setup and hold slack with the block's own, in both modes at all three corners
+(``runs/views_readback.rst``). A model may read better than the block by at most 0.01 ns and worse by at most
+0.1 ns, and no port is excused. The same read-back places the abstract in a small top and checks its pins
+against this note, the GDS labels and the router's pin access, and reads the netlist with each constraint
+file.
 
 Pins
 ----
@@ -213,7 +246,21 @@ Pin                          Functional   Scan shift   Capture
 ============================ ============ ============ ============
 
 ``test_mode`` opens every clock gate and bypasses the reset synchronizers. ``scan_out`` carries the last
-flip-flop of its chain in every mode, so it toggles in functional operation too. The shift mode was signed off
+flip-flop of its chain in every mode, so it toggles in functional operation too.
+
+``scan_en`` and ``test_mode`` are constants in both signed-off modes, so the models have no arcs for them
+and the chip's timing cannot see a late or early change. The chip must therefore guarantee the following.
+
+- Each is driven from a flip-flop or a pad, never from decoded logic, so that it cannot glitch. A glitch on
+  ``test_mode`` would open the clock gates and pass the reset pins straight to the flip-flops.
+- Each changes only while ``clk`` and ``lite_clk`` are stopped, at least 2 ns after the last rising edge at
+  the block's pins and at least 10 ns before the next one.
+
+The two limits cover the block's own paths from these pins with margin. With their case analysis lifted
+(``make static-inputs``), the latest arrival at a register at the slow corner is 6.61 ns from ``scan_en``
+and 7.08 ns from ``test_mode`` (a reset pin through the synchronizer bypass), against a clock arrival of
+2.5 ns there. The earliest is 1.82 and 1.09 ns, where the registers' clock arrives at 2.85 and 2.74 ns and
+needs 0.29 and 0.21 ns of hold, so a change must come at least 1.85 ns after the clock edge at the pin. The shift mode was signed off
 at 20 MHz with +2.664 ns of setup slack at the slow corner and +0.067 ns of hold slack at the fast corner.
 
 Power
@@ -346,6 +393,7 @@ rest on assumptions that the chip should know about.
   coverage exist. The SRAMs have no test access from the pins.
 - The search for clock-domain crossings covered the functional mode only, and checked their structure.
 - Sign-off does not read the timing models. ``make views`` compares them with the block's own port timing
-  (``runs/views_readback.rst``), with the two limits given under Views.
+  (``runs/views_readback.rst``) at the drivers and loads of the port budgets. At other drivers and loads
+  they rest on the chip's lumped view of the input nets and on the port buffers' slopes.
 - The 0.1 ns skew between the clock pins, the density, the fill's effect on timing and the antenna ratios of
   nets that cross the block edge can only be checked on the chip.

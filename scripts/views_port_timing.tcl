@@ -17,12 +17,17 @@ if {$source eq "block"} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
 } else {
-  # The model in a small top, with the chip's constraints of the same corner
+  # The late and early models in a small top, with the chip's constraints of the same mode and corner
   read_liberty [lindex $corner_libs($corner) 0]
-  read_liberty $::env(LIBERTY)
+  read_liberty -max $::env(LIBERTY_LATE)
+  read_liberty -min $::env(LIBERTY_EARLY)
   read_verilog $::env(TOP)
   link_design backprojector_top
   read_sdc $::env(SDC)
+
+  # The models hold the block's own derates, so the chip's stop at the macro
+  set_timing_derate -early -cell_delay 1.0 [get_cells u_macro]
+  set_timing_derate -late -cell_delay 1.0 [get_cells u_macro]
 }
 
 # One line per port and check: slack, data arrival at the port, data arrival at the end and the capture
