@@ -1,8 +1,8 @@
 Read-back of the hand-off views
 ===============================
 
-``make views`` now writes the chip's constraints of both modes and then reads every view back the way the
-chip will use it. The read-back is the target ``check-views``, which ``views`` depends on. Each check writes
+``make views`` writes the chip's constraints and timing models of both modes and then reads every view back
+the way the chip will use it. The read-back is the target ``check-views``, which ``views`` depends on. Each check writes
 its log in ``build/checks/views`` and fails the make on a finding. None of them repeats a sign-off check: they
 judge the views that we hand over, which sign-off does not read.
 
@@ -36,6 +36,44 @@ fast         1.152          1.016           1.115              0.990
 These are run 7's final database, read from the files that ``make views`` wrote (see below). The reference
 register is ``u_ramp_filter.left[48]`` for ``clk`` in both modes.
 
+Timing models
+-------------
+
+Release 1.0 wrote one model a corner with ``write_timing_model``, in the functional mode, from constraints
+without drivers and derates. Its read-back showed three faults. A model holds one clock-to-output table per
+arc, from the late path, so ``s_axis_tready``, whose early path from ``u_ingress.discarding`` is 3.1 ns shorter
+than its late path from the band control, read its hold up to 1.66 ns better than the block. The chip's
+derates scale a model's delays but not its setup and hold arcs, so inputs read better by the block's derate
+share (0.351 ns of setup at ``m_axis_tready``). And the scan-shift mode had no model. The Makefile excused the
+first port, and the integration notes asked the chip to time some ports by hand.
+
+The models are now built from the block's own timing, per mode and corner, in three steps.
+
+1. ``flow/views_model.tcl`` loads the final database with the corner's parasitics and the mode's sign-off
+   constraints, drivers and 5% derates included, in a session with that corner alone. For every input and
+   each data edge it takes the worst setup and hold path into each capturing clock, and for every output and
+   each edge the latest and earliest path from each launching clock. It writes the data delay from the port,
+   the check's setup or hold time and the capture clock's latency, the total capacitance of each input net,
+   and the load of each output port. ``write_timing_model`` then writes a skeleton with the pins, buses and
+   output transition tables.
+2. ``scripts/views_drive.tcl`` computes the delay of the reference driver (``sg13g2_buf_4``, as in the port
+   budgets) into each input's net taken as a lumped load, in a feedthrough netlist with the same derates.
+   This is the delay that the chip's timing adds at the macro's pin, so it comes off every arc that starts at
+   an input, the clock's latency included.
+3. ``scripts/views_liberty.py`` writes the late and the early library from the skeleton and these figures.
+   A setup arc is the data delay plus the setup time minus the early capture latency, a hold arc the late
+   capture latency plus the hold time minus the early data delay, and a reset's arc the delay to its
+   farthest pin plus the recovery time, since the chip bounds the resets by a maximum delay that ignores
+   latency. Clock-to-output is the arrival at the port's own load, with the slope of the skeleton's table,
+   derated, at other loads. The two libraries differ only in the clock-to-output tables. The pin capacitance
+   of an input is its net's total less the port load that the constraints give, so that the chip's driver
+   sees the block's load. Arcs of the skeleton that the block does not time (``scan_out`` in the functional
+   mode) are dropped.
+
+The chip reads the late library with ``read_liberty -max`` and the early one with ``-min``, and sets a
+``-cell_delay`` derate of 1.0 on the macro instance, since the models hold the block's derates. The
+read-back does the same.
+
 Checks
 ------
 
@@ -51,10 +89,13 @@ abstract            ``scripts/views_lef.tcl`` reads the LEF in OpenROAD with the
                     outline, a label for every pin inside its box, a pin shape equal to every LEF pin box, no
                     other label, and a router access point on every macro pin.
 timing models       ``scripts/views_port_timing.tcl`` finds the worst setup and hold path through every port,
-                    once on the block (final database, the corner's SPEF, ``flow/constraints/func.sdc``, in
-                    OpenROAD) and once on the model (in a small top with ``backprojector_func_CORNER.sdc``, in
-                    OpenSTA). ``scripts/check_views_timing.py`` compares the slacks port by port at slow, typ and
-                    fast. A port that only one side times is a finding.
+                    once on the block (final database, the corner's SPEF, the mode's sign-off constraints, in
+                    OpenROAD) and once on the models (the late and early library in a small top with
+                    ``backprojector_MODE_CORNER.sdc`` and the derate of 1.0 on the macro, in OpenSTA), in both
+                    modes at slow, typ and fast. ``scripts/check_views_timing.py`` compares the slacks port by
+                    port. A model that reads better than the block by more than 0.01 ns is a finding, and so is
+                    one that reads worse by more than 0.1 ns, or a port that only one side times. No port is
+                    excused, the resets included.
 netlist and SDC     ``scripts/views_sdc.tcl`` links ``backprojector.v`` in OpenSTA and reads every constraint file
                     of a mode (for ``func`` also ``backprojector.sdc``). Any warning fails, which catches an
                     object that the constraints name and the netlist lacks.
@@ -63,59 +104,39 @@ netlist and SDC     ``scripts/views_sdc.tcl`` links ``backprojector.v`` in OpenS
 Tolerance
 ---------
 
-The models were written without derates, uncertainty or drivers (``flow/views.tcl``), and the chip's derates
-scale a model's delays but not its setup and hold arcs. For an input, the block's slack therefore carries 5%
-of the data path from the port and 5% of the capture clock's latency that the model leaves out. The check
-works this derate share out from the block's own worst path and adds it to the block's slack before the
-comparison. For outputs the share is zero, since the derate scales the model's clock-to-output arc as it scales
-the block's path.
+With the derates in the models and the driver taken off, the model and the block count the same delays, so
+only two things remain between them. The chip's constraint files give the reference register's clock arrival
+with four decimals from a session with all three corners loaded, while the block's session finds its own
+register near the mean arrival, which moved the port arrival of ``m_axis_tready`` by 1.6 ps at slow
+(6.7956 against 6.7940 ns). And the arcs are rounded to 0.01 ps. The largest differences seen over both modes
+and three corners are 2.5 ps either way (table below). The limit on the optimistic side is therefore 0.01 ns,
+four times that, and still five times smaller than the smallest fault that the self-test plants (0.05 ns on
+a scan arc) and than the derate share that release 1.0 left out at its smallest (0.052 ns of hold on
+``m_axis_tready`` at fast). A model that reads worse by up to 0.1 ns only costs the chip margin.
 
-What remains must lie within 0.1 ns. It comes from the clock port's driver, which the model sees into its pin
-capacitance and the block into its clock net (0.274 against 0.305 ns at slow), from the ideal clock edge with
-which the model was written, from the scalar setup and hold tables, and from the reference register, which
-``at_mean_arrival`` picks per session (2 ps apart at slow). On run 7 the largest remainder is 0.071 ns (slow,
-output setup of ``irq``), so 0.1 ns leaves room for these without hiding a shifted arc or a wrong corner, which
-differ by several tenths.
+Results
+-------
 
-The resets are left out of the comparison. They have no port budget, only a maximum delay that ignores clock
-latency, and the model turns that bound into a setup arc against the clock pin.
+``make views THREADS=4 -j3`` on copies of run 8's final database and parasitics, with the change that
+became commit dab9f58, 2026-12-21 00:35 to 00:44. Model minus block, in ns, over every timed port; a positive
+figure is a model that reads better.
 
-Results on run 7's views
-------------------------
+====== ====== ================== ================== ================== ================== ========
+Mode   Corner Input setup        Input hold         Output setup       Output hold        Untimed
+====== ====== ================== ================== ================== ================== ========
+func   slow   -0.0017 to +0.0009 -0.0010 to +0.0007 -0.0009 to +0.0017 -0.0007 to +0.0010 82
+func   typ    -0.0001 to +0.0002 -0.0011 to +0.0001 -0.0001 to +0.0001 -0.0001 to +0.0011 82
+func   fast   +0.0000 to +0.0025 -0.0007 to -0.0001 -0.0025 to -0.0003 +0.0001 to +0.0006 82
+shift  slow   -0.0017 to +0.0009 -0.0010 to +0.0007 -0.0009 to +0.0017 -0.0007 to +0.0010 18
+shift  typ    -0.0001 to +0.0002 -0.0011 to +0.0001 -0.0001 to +0.0001 -0.0001 to +0.0011 18
+shift  fast   +0.0000 to +0.0025 -0.0007 to -0.0001 -0.0025 to -0.0003 +0.0001 to +0.0006 18
+====== ====== ================== ================== ================== ================== ========
 
-``make views THREADS=4`` on commit 8f60f1c with copies of run 7's ``build/flow`` and ``build/views``,
-2026-12-20 15:54 to 15:59, with the chip's constraint files deleted beforehand so that it wrote them again.
-Nothing of the flow or of the existing views ran again, and those views are byte for byte run 7's. The two
-constraint sessions took about 80 s each. An earlier run of the read-back alone on the same files took 3 min
-15 s, most of it the three block sessions of about 55 s each, and the other checks take seconds.
-
-=================== ====== =========================================================================================
-Check               Result Figures
-=================== ====== =========================================================================================
-abstract            pass   345 signal pins (200 south) and 2 supply pins, 347 GDS labels, 685 pin shapes, 1,035
-                           access points and no pin without one
-timing, slow        pass*  largest remainder: input setup -0.061, input hold +0.035, output setup +0.071, output
-                           hold -0.022 ns
-timing, typ         pass*  input setup -0.016, input hold +0.014, output setup +0.026, output hold +0.045 ns
-timing, fast        pass*  input setup +0.011, input hold -0.017, output setup +0.012, output hold +0.047 ns
-SDC func, shift     pass   4 and 3 files read on the netlist without a warning
-=================== ====== =========================================================================================
-
-\* with one known difference. ``write_timing_model`` writes a single clock-to-output table for each arc, taken
-from the late path. ``s_axis_tready`` has a short early path from ``u_ingress.discarding`` beside its long
-late path from the band control, so the model reads its hold 1.658 ns (slow), 0.993 ns (typ) and 0.623 ns
-(fast) better than the block does. The block itself has 1.046, 0.622 and 0.382 ns of hold slack there against
-the budget. The Makefile lists the port as ``VIEW_TIMING_KNOWN``, so the check prints the difference and
-passes, and it fails once the port no longer differs. With ``VIEW_TIMING_KNOWN=`` on the command line the
-check fails on it at every corner.
-
-The derate share is largest at ``m_axis_tready``: 0.351 ns of setup at slow (0.210 typ, 0.131 fast), and
-0.214 ns of hold at slow on ``s_axil_araddr[11]``. A chip that times the block from the models alone reads
-these inputs better than the block's sign-off by that much.
-
-The chip's constraints were also read once on the block itself, in place of the block's SDC
-(``scripts/views_port_timing.tcl`` with ``SDC=build/views/backprojector_func_slow.sdc``, same day). All 604 timed
-port slacks at slow came out within 0.002 ns of the block's own, and the same ports were timed.
+The functional mode times 132 input setups (the two resets among them), 130 input holds and 171 outputs;
+the shift mode adds the 16 scan inputs and 16 scan outputs. Untimed in both are ``scan_en`` and
+``test_mode``, which both modes hold constant, and in the functional mode ``scan_in`` and ``scan_out``, which
+it leaves out by false paths, the resets' hold, the register port's address bits 1:0, which no register
+reads, and bit 0 of ``s_axil_bresp`` and ``s_axil_rresp``, which are tied low. ``s_axis_tready`` now reads its hold within 0.001 ns of the block at every corner.
 
 Failing demonstrations
 ----------------------
@@ -123,25 +144,45 @@ Failing demonstrations
 ``make check-views-selftest`` plants the faults of ``tests/cases/views_faults.json`` in copies of the views
 (``scripts/views_plant.py``), runs each check on its copy and requires it to fail for the planted fault:
 
-============= ======================================================== =================================================
-View          Fault                                                    Rejected with
-============= ======================================================== =================================================
-LEF           ``m_axis_tready`` moved 400 um west, ``irq`` renamed     ``port irq has no pin in the abstract``, ``pin
-              ``irq_n``                                                m_axis_tready (x 1996.160 um) is not east of
-                                                                       m_axis_tvalid``, ``the GDS labels irq, which
-                                                                       the abstract lacks`` and four more
-slow Liberty  setup arc of ``m_axis_tready`` 0.3 ns shorter            ``m_axis_tready setup: the model reads 0.249 ns
-                                                                       better than the block``
-func SDC      a delay on ``s_axis_tkeep[0]``, which the block lacks    ``port 's_axis_tkeep[0]' not found``
-============= ======================================================== =================================================
+================= ========================================================= ============================================
+View              Fault                                                     Rejected with
+================= ========================================================= ============================================
+LEF               ``m_axis_tready`` moved 400 um west, ``irq`` renamed      ``port irq has no pin in the abstract``,
+                  ``irq_n``                                                 ``pin m_axis_tready (x 1996.160 um) is not
+                                                                            east of m_axis_tvalid`` and five more
+func, slow        the early library replaced by the late one, as in         ``s_axis_tready hold: the model reads 2.2525
+                  release 1.0                                               ns better than the block``
+func, slow        setup of ``m_axis_tready`` 0.351 ns shorter, release      ``m_axis_tready setup: the model reads
+                  1.0's derate share                                        0.3493 ns better than the block``
+shift, slow       setup of ``scan_in[3]`` 0.05 ns shorter                   ``scan_in[3] setup: the model reads 0.0483
+                                                                            ns better than the block``
+func SDC          a delay on ``s_axis_tkeep[0]``, which the block lacks     ``port 's_axis_tkeep[0]' not found``
+================= ========================================================= ============================================
 
-The target passed on the same views, the same day, in 10 s.
+Release 1.0's own models fail the new check too. We read run 8's ``backprojector_CORNER.lib`` as both the late
+and the early library (the early one renamed), with the functional constraints of the same corner and the
+derate of 1.0 on the macro, against the block's port timing of the same day (2026-12-21, commands in the
+shell history of that session, not in the Makefile). Every one of the 604 timed port checks failed at each
+corner, among them:
+
+====== ======================================= =======================================
+Corner ``s_axis_tready`` hold                  ``m_axis_tready`` setup
+====== ======================================= =======================================
+slow   1.9206 ns better (2.9661 against 1.0455) 0.2996 ns better (0.7694 against 0.4698)
+typ    1.1540 ns better (1.7762 against 0.6222) 0.2013 ns better (2.8297 against 2.6284)
+fast   0.7272 ns better (1.1093 against 0.3821) 0.1417 ns better (3.9024 against 3.7607)
+====== ======================================= =======================================
+
+Under release 1.0's own rule the chip's derates also scaled those models' delays, which would have covered
+the output setups, but not the hold of ``s_axis_tready`` nor the input checks.
 
 Not checked
 -----------
 
-The typ model is compared, but the specification asks for slow and fast only. The shift-mode constraints are
-read on the netlist but not timed against a model, since the models are written in functional mode. The
-SPEF files are copies of the extraction that sign-off checks, and are not read back. The reset arcs of the
-models are not compared (see above). The west pins are held to the south half of the edge, which is looser
-than the span that the integration notes give.
+The typ models are compared, but the specification asks for slow and fast only. The models are exact at the
+drivers and loads of the port budgets. At other drivers the chip's driver sees the input net as a lumped load,
+and the block's resistive shielding of it is lost, which reads slightly worse. At other output loads the
+clock-to-output follows the port buffer's derated slope from the skeleton, which was not compared with the
+block. The clock insertion delays in the models are informative and unchecked. The SPEF files are copies of the
+extraction that sign-off checks, and are not read back. The west pins are held to the south half of the edge,
+which is looser than the span that the integration notes give.
