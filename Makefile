@@ -21,7 +21,7 @@ export THREADS PYTHON RTL_FILES
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts grt route eco final gds views signoff check-place check-floorplan check-floorplan-selftest signoff-early clean FORCE
-.PHONY: ci test test-model test-bench test-islip test-probes model pins pins-selftest strap-drop strap-drop-selftest
+.PHONY: ci test test-model test-bench test-islip test-probes model formal pins pins-selftest strap-drop strap-drop-selftest
 all: place
 
 # Inputs of each stage, by content
@@ -368,6 +368,7 @@ strap-drop-selftest:
 	echo "strap_drop.py gave the closed-form drops and rejected the DEF without components"
 
 include model/murphi/model.mk
+include formal/formal.mk
 include scripts/checks.mk
 
 # Continuous integration: the tests, the flow through placement and its checks

@@ -1,0 +1,53 @@
+# Band rule proofs with SymbiYosys (make formal, outside CI)
+
+FORMAL_SOURCE := formal
+FORMAL_BUILD := build/formal
+FORMAL_TIMEOUT := 1800
+SBY := sby
+
+# The weakened queues never claim a half. The reduced bank sweeps eight words of each half (one row),
+# and the reduced retire unit ends a slice after eight beats. Each edit must change its file.
+$(FORMAL_BUILD)/weakened/voq.sv: rtl/voq.sv $(FORMAL_SOURCE)/formal.mk
+	@mkdir -p $(dir $@)
+	sed -e 's/^\(\s*holds_half\[[01]\] = holds_half\[[01]\]\) | .*;$$/\1;/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2
+
+$(FORMAL_BUILD)/reduced/bank.sv: rtl/bank.sv $(FORMAL_SOURCE)/formal.mk
+	@mkdir -p $(dir $@)
+	sed -e 's/^  assign sweep_last = (&sweep_address\[8:0\])/  assign sweep_last = (\&sweep_address[2:0])/' \
+	  -e "s/^      sweep_address <= sweep_address + 10'd1;/      sweep_address <= {sweep_address[9] | (\&sweep_address[2:0]), 6'd0, sweep_address[2:0] + 3'd1};/" \
+	  $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2
+
+$(FORMAL_BUILD)/reduced/retire.sv: rtl/retire.sv $(FORMAL_SOURCE)/formal.mk
+	@mkdir -p $(dir $@)
+	sed -e 's/^      m_axis_tlast <= &beat_count;/      m_axis_tlast <= \&beat_count[2:0];/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 1
+
+FORMAL_INPUTS := $(wildcard $(FORMAL_SOURCE)/*.sv $(FORMAL_SOURCE)/*.v) $(FORMAL_SOURCE)/band.sby \
+  rtl/voq.sv rtl/islip.sv rtl/crossbar.sv rtl/bank.sv rtl/retire.sv rtl/band_control.sv \
+  $(FORMAL_BUILD)/weakened/voq.sv $(FORMAL_BUILD)/reduced/bank.sv $(FORMAL_BUILD)/reduced/retire.sv
+
+# Each run: sby task and the status that it must end with. A time-out, an undecided proof or an error
+# leaves another status and fails.
+define formal_run
+FORMAL_RESULTS += $(FORMAL_BUILD)/$(1).result
+$(FORMAL_BUILD)/$(1).result: $(FORMAL_INPUTS)
+	@rm -rf $(FORMAL_BUILD)/$(1) $$@
+	cd $(FORMAL_SOURCE) && timeout $(FORMAL_TIMEOUT) $(SBY) -f band.sby $(1) -d ../$(FORMAL_BUILD)/$(1) \
+	  > ../$(FORMAL_BUILD)/$(1).log 2>&1 || true
+	@grep -E 'summary|DONE' $(FORMAL_BUILD)/$(1).log | sed 's/^SBY *[0-9:]* //'
+	test "$$$$(cut -d ' ' -f 1 $(FORMAL_BUILD)/$(1)/status 2>/dev/null)" = "$(2)"
+	cp $(FORMAL_BUILD)/$(1)/status $$@
+endef
+
+# band rule on the RTL, by induction
+$(eval $(call formal_run,prove,PASS))
+# both covers reached on the reduced model
+$(eval $(call formal_run,cover,PASS))
+# a counterexample with the queues' claims forced low
+$(eval $(call formal_run,weak,FAIL))
+
+.PHONY: formal
+formal: $(FORMAL_RESULTS)
+	@for result in $(FORMAL_RESULTS); do printf '%-8s %s\n' "$$(basename $$result .result)" "$$(cat $$result)"; done
