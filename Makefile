@@ -21,7 +21,7 @@ export THREADS PYTHON RTL_FILES
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts grt route eco final gds views signoff check-place check-floorplan check-floorplan-selftest signoff-early clean FORCE
-.PHONY: ci test test-model test-bench test-islip test-probes model formal pins pins-selftest strap-drop strap-drop-selftest
+.PHONY: ci test test-model test-bench test-islip test-probes test-band-unit band-stimulus model formal pins pins-selftest strap-drop strap-drop-selftest
 all: place
 
 # Inputs of each stage, by content
@@ -324,7 +324,41 @@ test-probes:
 	  if [ "$$last" != "BENCH PASS" ]; then echo "$$run: $$last"; status=1; fi; \
 	done; exit $$status
 
-test: test-model test-islip test-probes test-bench
+include formal/formal.mk
+
+# Unit bench of the band slice on the stimulus of make formal's counterexample. It must pass on the RTL and
+# fail on the copy whose queues never claim a half.
+BAND_UNIT_BUILD ?= build/band_unit
+BAND_UNIT_FILES := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+  rtl/islip.sv rtl/crossbar.sv rtl/sram_wrapper.sv rtl/bank.sv rtl/retire.sv rtl/band_control.sv \
+  formal/lane_stand_in.sv formal/ray_stand_in.sv formal/band_slice.sv \
+  tb/backprojector_tb_pkg.sv tb/backprojector_probes.sv tb/band_unit_tb.sv
+BAND_STIMULUS := tests/cases/band_queue_claims.txt
+define band_unit_build
+	@mkdir -p $(BAND_UNIT_BUILD)/$(1)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 2 \
+	  --top-module band_unit_tb -Mdir $(BAND_UNIT_BUILD)/$(1) -o bench -Itb $(2) $(BAND_UNIT_FILES) \
+	  > $(BAND_UNIT_BUILD)/$(1)/verilator.log 2>&1 || { tail -n 20 $(BAND_UNIT_BUILD)/$(1)/verilator.log; exit 1; }
+endef
+test-band-unit: $(FORMAL_BUILD)/weakened/voq.sv
+	$(call band_unit_build,rtl,rtl/voq.sv)
+	$(call band_unit_build,weak,$(FORMAL_BUILD)/weakened/voq.sv)
+	@$(BAND_UNIT_BUILD)/rtl/bench +stimulus=$(BAND_STIMULUS) > $(BAND_UNIT_BUILD)/rtl.log 2>&1; \
+	grep -v '^- ' $(BAND_UNIT_BUILD)/rtl.log | sed 's/^/rtl  /'; \
+	[ "$$(grep -v '^- ' $(BAND_UNIT_BUILD)/rtl.log | tail -n 1)" = "BENCH PASS" ] || exit 1
+	@$(BAND_UNIT_BUILD)/weak/bench +stimulus=$(BAND_STIMULUS) +verilator+error+limit+100 > $(BAND_UNIT_BUILD)/weak.log 2>&1; \
+	grep -v '^- ' $(BAND_UNIT_BUILD)/weak.log | sed 's/^/weak /'; \
+	[ "$$(grep -v '^- ' $(BAND_UNIT_BUILD)/weak.log | tail -n 1)" = "BENCH FAIL" ] \
+	  && grep -q "update written after the retirement sweep read the word" $(BAND_UNIT_BUILD)/weak.log \
+	  && grep -q "voxels differ" $(BAND_UNIT_BUILD)/weak.log \
+	  || { echo "the bench passed the copy whose queues never claim a half"; exit 1; }
+
+# Stimulus of the unit bench, written from the counterexample of make formal's weak run
+band-stimulus: $(FORMAL_BUILD)/weak.result
+	$(PYTHON) scripts/band_trace.py $(FORMAL_BUILD)/weak/engine_0/trace.vcd $(BAND_STIMULUS)
+
+test: test-model test-islip test-probes test-band-unit test-bench
 
 # Pin table of the integration notes, from the abstract that the design view writes
 pins: $(VIEWS)/backprojector.sdc
@@ -368,7 +402,6 @@ strap-drop-selftest:
 	echo "strap_drop.py gave the closed-form drops and rejected the DEF without components"
 
 include model/murphi/model.mk
-include formal/formal.mk
 include scripts/checks.mk
 
 # Continuous integration: the tests, the flow through placement and its checks
