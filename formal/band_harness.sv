@@ -5,8 +5,9 @@ module band_harness #(
   parameter int VOQ_DEPTH = 2,
   parameter bit STEPPING_LANES = 1'b0,
   parameter int WORD_BITS = 9,
-  parameter bit LEMMAS = 1'b0,
-  parameter bit PLAIN_RUN = 1'b0
+  parameter int LEMMAS = 0,
+  parameter bit PLAIN_RUN = 1'b0,
+  parameter bit GUIDED = 1'b0
 ) (
   input  logic                  clk,
 
@@ -172,16 +173,66 @@ module band_harness #(
   // An update of a half that is retiring is nowhere between the lanes and the SRAM write, and none is once a
   // pending half is armed with its claims seen clear. The queues are read from their entries rather than
   // their claims. The two lemmas make the band rule inductive.
+  logic [1:0] front_flight;
+  logic [7:0][1:0] stage_flight;
+  logic [1:0] bank_flight;
   logic [1:0] in_flight;
   logic [1:0] due_clear;
 
   always_comb begin
-    in_flight = u_slice.crossbar_holds_half;
+    front_flight = u_slice.crossbar_holds_half;
     for (int i = 0; i < LANES; i++) begin
-      in_flight = in_flight | u_slice.lane_holds_half[i];
+      front_flight = front_flight | u_slice.lane_holds_half[i];
     end
+    bank_flight = '0;
     for (int j = 0; j < 8; j++) begin
-      in_flight = in_flight | u_slice.bank_holds_half[j];
+      bank_flight = bank_flight | stage_flight[j];
+    end
+  end
+
+  assign in_flight = front_flight | ((LEMMAS == 2) ? 2'b00 : bank_flight);
+
+  // bank pipeline stages, youngest first: input, read, add, write
+  for (genvar j = 0; j < 8; j++) begin : g_stage
+    logic [3:0]       update;
+    logic [3:0]       retire;
+    logic [3:0][9:0]  address;
+    logic [3:0][1:0]  update_half;
+
+    assign update = {u_slice.g_bank[j].u_bank.write_update, u_slice.g_bank[j].u_bank.add_update,
+                     u_slice.g_bank[j].u_bank.read_update, u_slice.g_bank[j].u_bank.input_update};
+    assign retire = {u_slice.g_bank[j].u_bank.write_valid && u_slice.g_bank[j].u_bank.retire_valid,
+                     u_slice.g_bank[j].u_bank.add_retire, u_slice.g_bank[j].u_bank.read_retire,
+                     u_slice.g_bank[j].u_bank.input_retire};
+    assign address = {u_slice.g_bank[j].u_bank.write_address, u_slice.g_bank[j].u_bank.add_address,
+                      u_slice.g_bank[j].u_bank.read_address, u_slice.g_bank[j].u_bank.input_address};
+
+    for (genvar s = 0; s < 4; s++) begin : g_half
+      assign update_half[s] = {update[s] && address[s][9], update[s] && !address[s][9]};
+    end
+
+    assign stage_flight[j] = update_half[0] | update_half[1] | update_half[2] | update_half[3];
+
+    // With the banks' claims dropped, a retirement may start with updates of its half in a pipeline. They
+    // stay ahead of every retire read, and none is left for the word once the sweep has read it.
+    if (LEMMAS == 2) begin : g_ahead
+      always_comb begin
+        if (rst_n) begin
+          for (int younger = 0; younger < 4; younger++) begin
+            for (int older = younger + 1; older < 4; older++) begin
+              for (int h = 0; h < 2; h++) begin
+                assert (!(half_retiring[h] && update_half[younger][h] && retire[older]));
+              end
+            end
+          end
+          for (int stage = 0; stage < 3; stage++) begin
+            assert (!(half_retiring[word[9]] && g_rule[j].read_before && update[stage] && address[stage] == word));
+          end
+          if (!u_slice.u_band_control.sweeping) begin
+            assert (!u_slice.sweep_busy[j]);
+          end
+        end
+      end
     end
   end
 
@@ -201,7 +252,7 @@ module band_harness #(
     end
 
     // Each queue holds a run of entries from its read pointer, and its request and full flags follow them.
-    if (LEMMAS) begin : g_on
+    if (LEMMAS != 0) begin : g_on
       for (genvar q = 0; q < 8; q++) begin : g_queue
         logic [VOQ_DEPTH-1:0] valid;
         int read_pointer;
@@ -242,7 +293,7 @@ module band_harness #(
     assign due_clear[h] = u_slice.u_band_control.half_state[h] == 2'd1 && u_slice.u_band_control.armed[h]
                           && !u_slice.u_band_control.holds_seen[h];
 
-    if (LEMMAS) begin : g_on
+    if (LEMMAS != 0) begin : g_on
       always_comb begin
         if (rst_n) begin
           assert (!(half_retiring[h] && (in_flight[h] || queued_any[h])));
@@ -253,7 +304,8 @@ module band_harness #(
   end
 
   // reach
-  // A sweep reads the free word, and a retirement is due but for updates that wait in the request queues.
+  // The engine runs, a sweep reads the free word, and a retirement is due but for updates that wait in the
+  // request queues.
   logic [7:0] sweep_reads_word;
   logic [1:0] due_but_queued;
 
@@ -270,8 +322,25 @@ module band_harness #(
 
   always_comb begin
     if (rst_n) begin
+      cover (engine_state == 5'b00010);
       cover (|sweep_reads_word);
       cover (|due_but_queued);
+    end
+  end
+
+  // Guided search for a counterexample with stepping rays. Lane 0 runs the tail of a tag 1 ray along row 0
+  // (x = 56 to 63, only its upper voxels in the slice), whose last updates go to word 7 of every bank. The
+  // other lanes run rays of the other half, and the slice stream is always ready.
+  if (GUIDED) begin : g_guided
+    always_comb begin
+      assume (word == 10'h207);
+      assume (m_axis_tready);
+      assume (!view_done || (view_done_tag == 2'd1 && view_done_half));
+      assume (!ray_offer[0] || (ray_half[0] && !ray_steep[0] && ray_first[0] == 6'd56
+                                && ray_lower[0] == 9'h1ff && !ray_step[0]));
+      for (int i = 1; i < LANES; i++) begin
+        assume (!ray_offer[i] || !ray_half[i]);
+      end
     end
   end
 

@@ -12,6 +12,13 @@ $(FORMAL_BUILD)/weakened/voq.sv: rtl/voq.sv $(FORMAL_SOURCE)/formal.mk
 	sed -e 's/^\(\s*holds_half\[[01]\] = holds_half\[[01]\]\) | .*;$$/\1;/' $< > $@
 	test $$(diff $< $@ | grep -c '^>') -eq 2
 
+# The weakened bank pipelines never claim a half, which is a superset of mutant 4.
+$(FORMAL_BUILD)/weakened/bank.sv: rtl/bank.sv $(FORMAL_SOURCE)/formal.mk
+	@mkdir -p $(dir $@)
+	sed -e "s/^      holds_half\[h\] = (input_update/      holds_half[h] = 1'b0 \&\& ((input_update/" \
+	  -e 's/^\(                      || (write_update && (write_address\[9\] == h\[0\]))\);$$/\1);/' $< > $@
+	test $$(diff $< $@ | grep -c '^>') -eq 2
+
 $(FORMAL_BUILD)/reduced/bank.sv: rtl/bank.sv $(FORMAL_SOURCE)/formal.mk
 	@mkdir -p $(dir $@)
 	sed -e 's/^  assign sweep_last = (&sweep_address\[8:0\])/  assign sweep_last = (\&sweep_address[2:0])/' \
@@ -26,7 +33,7 @@ $(FORMAL_BUILD)/reduced/retire.sv: rtl/retire.sv $(FORMAL_SOURCE)/formal.mk
 
 FORMAL_INPUTS := $(wildcard $(FORMAL_SOURCE)/*.sv $(FORMAL_SOURCE)/*.v) $(FORMAL_SOURCE)/band.sby \
   rtl/voq.sv rtl/islip.sv rtl/crossbar.sv rtl/bank.sv rtl/retire.sv rtl/band_control.sv \
-  $(FORMAL_BUILD)/weakened/voq.sv $(FORMAL_BUILD)/reduced/bank.sv $(FORMAL_BUILD)/reduced/retire.sv
+  $(FORMAL_BUILD)/weakened/voq.sv $(FORMAL_BUILD)/weakened/bank.sv $(FORMAL_BUILD)/reduced/bank.sv $(FORMAL_BUILD)/reduced/retire.sv
 
 # Each run: sby task and the status that it must end with. A time-out, an undecided proof or an error
 # leaves another status and fails.
@@ -47,6 +54,8 @@ $(eval $(call formal_run,prove,PASS))
 $(eval $(call formal_run,cover,PASS))
 # a counterexample with the queues' claims forced low
 $(eval $(call formal_run,weak,FAIL))
+# band rule with the bank pipelines' claims forced low, by induction
+$(eval $(call formal_run,banks,PASS))
 
 .PHONY: formal
 formal: $(FORMAL_RESULTS)
