@@ -3,7 +3,7 @@
 module band_harness #(
   parameter int LANES = 6,
   parameter int VOQ_DEPTH = 2,
-  parameter bit STEPPING_LANES = 1'b0,
+  parameter logic [7:0] STEPPING_LANES = 8'h00,
   parameter int WORD_BITS = 9,
   parameter int LEMMAS = 0,
   parameter bit PLAIN_RUN = 1'b0,
@@ -106,8 +106,8 @@ module band_harness #(
   );
 
   // A stepping ray starts where a ray within 8,192 voxels of the slice can reach it.
-  if (STEPPING_LANES) begin : g_start
-    for (genvar i = 0; i < LANES; i++) begin : g_lane
+  for (genvar i = 0; i < LANES; i++) begin : g_start
+    if (STEPPING_LANES[i]) begin : g_stepping
       always_comb begin
         assume ($signed(ray_lower[i]) >= -9'sd128 && $signed(ray_lower[i]) <= 9'sd127);
       end

@@ -4,7 +4,7 @@
 module band_slice #(
   parameter int LANES = 6,
   parameter int VOQ_DEPTH = 2,
-  parameter bit STEPPING_LANES = 1'b0,
+  parameter logic [7:0] STEPPING_LANES = 8'h00,
   parameter int WORD_BITS = 9
 ) (
   input  logic                   clk,
@@ -63,7 +63,7 @@ module band_slice #(
   logic [LANES-1:0][1:0]   queue_holds_half;
 
   for (genvar i = 0; i < LANES; i++) begin : g_lane
-    if (STEPPING_LANES) begin : g_stepping
+    if (STEPPING_LANES[i]) begin : g_stepping
       ray_stand_in u_lane (
         .clk            (clk),
         .rst_n          (rst_n),

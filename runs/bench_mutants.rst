@@ -455,7 +455,9 @@ was looked at again for a difference that the specification now fixes.
 
 * 4 and 20 change only when a retirement may start. The checkers show that no update is written behind the
   sweep with either claim weakened, and the ports see one slice end 4 cycles earlier or 8 later (Mutants 4 and
-  20 again). The specification bounds retirement only through the line budget.
+  20 again). The specification bounds retirement only through the line budget. ``make formal`` now proves the
+  band rule with every bank pipeline claim dropped, which covers mutant 4, and mutant 20 only adds claims
+  (Formal check of the band rule, below).
 * 10 changes when the divider loads, which the specification leaves free inside the line budget.
 * 13 is now a fault against the specification, caught by the unit bench but not by the top-level bench that
   the mutation check counts (Scheduler).
@@ -464,6 +466,25 @@ was looked at again for a difference that the specification now fixes.
   Resets section fixes that edge, but no port shows it: the streams and ``irq`` stay low through INIT either
   way, and INIT ends two cycles earlier, inside the Control section's bounds of 1,024 and 1,040 cycles.
 
+Formal check of the band rule
+-----------------------------
+
+``make formal`` runs SymbiYosys on band control, the request queues, the scheduler, the crossbar register, the
+bank pipelines and the retire unit, with free lanes and a data-free SRAM (the record Band rule: formal check
+gives every reduction). On the full-size RTL the band rule is proved by k-induction, and so it is with the bank
+pipelines' claims dropped. With the queues' claims forced low the harness gives a counterexample at cycle 61 of
+a reduced band: bank 3 grants lane 3, which accepts bank 2, so the sweep reads word 0 of half 1 in bank 3's
+empty slot while lane 3's update for that word waits, and the update is written one cycle after the sweep's
+zero. This is the gap in the explanation of Queued updates at a retirement: a bank can stay unmatched while a
+queue still requests it.
+
+The free lanes send an update for word 0 and end their rays in the next cycle, which no ray does, so the trace
+is replayed on a unit bench of the same slice (``make test-band-unit``), where it fails on the weakened copy (the
+band rule checker and one retired voxel short by the lost update) and passes on the RTL. Neither mutant 4 nor 20
+weakens the queues' claims, so both remain survivors for the reasons above, and the mutation check cannot count
+the unit bench. Whether a port sequence can make a real ray's update wait long enough is open: a search with
+rays that step as the specification says found no counterexample to the depths in that record.
+
 Weaknesses
 ----------
 
@@ -471,9 +492,11 @@ Retirement reads and clears take only cycles in which the crossbar leaves a bank
 that waits in a request queue was written before the sweep reached its word in every run we made. With the
 queues' half claims forced low, retirements start with updates of their slice still queued, yet the band rule
 holds and every run passes at the ports. ``test=retire`` then fails only on its reach check, which reads the
-claims themselves (Checkers in the RTL). The bench therefore cannot show that the queue claims work, and the
-bank claims are redundant behind the in-order bank pipeline. With the lanes' claims forced low, only
-``test=workload`` fails at the ports, and ``test=model`` fails on the band rule checker alone.
+claims themselves (Checkers in the RTL). The top-level bench therefore cannot show that the queue claims work.
+The unit bench of the band slice does (``make test-band-unit``), on a stimulus that no port sequence is known to
+make, and ``make formal`` proves that the bank claims are redundant behind the in-order bank pipeline. With the
+lanes' claims forced low, only ``test=workload`` fails at the ports, and ``test=model`` fails on the band rule
+checker alone.
 
 The checkers are not part of sign-off, whose design check refuses a bench that binds into the design. Its bench,
 gate-level and mutant runs are made without them and print ``PROBES none``, so the lane-cycle count and the band

@@ -74,8 +74,9 @@ Closed in release 1.0:
 
 Open, each with its figure in `runs/`:
 
-- No stimulus at the ports breaks the band rule with the request queues' half claims forced low, so those
-  claims have no test (review finding S3; `runs/bench_mutants.rst`).
+- No stimulus at the ports breaks the band rule with the request queues' half claims forced low. `make formal`
+  gives a counterexample there with free lanes, and the band slice's unit bench fails on it, but whether a
+  port sequence can make it is undecided (review finding S3; `runs/formal_band.rst`).
 - Six mutants survive in sign-off's count (4, 10, 13, 20, 96, 101). The scheduler's unit bench catches 13, but
   the mutation check draws its mutants in the flattened top and cannot count a unit bench. For each of the
   others the specification leaves the difference free (`runs/bench_mutants.rst`).
@@ -97,7 +98,8 @@ Open, each with its figure in `runs/`:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking testbench, the scheduler's unit bench and the RTL checkers |
+| `tb/` | self-checking testbench, the unit benches of the scheduler and the band slice, and the RTL checkers |
+| `formal/` | SymbiYosys harness of the band rule, with the band slice and its stand-ins for lanes and SRAM |
 | `model/` | bit-exact Python reference model, cycle model, Murphi models |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the constraints by mode |
 | `scripts/` | the project's own checks and the views' read-back |
@@ -110,7 +112,7 @@ Open, each with its figure in `runs/`:
 
 The project needs the installed `signoff` command, which is the sign-off, together with Yosys with
 `read_slang`, OpenROAD, OpenSTA (`sta`), Verilator, Icarus Verilog, KLayout, Python 3 with NumPy and pytest,
-and rumur for `make model`. The IHP SG13G2 kit is read from `$PDK_ROOT`.
+rumur for `make model`, and SymbiYosys with yices for `make formal`. The IHP SG13G2 kit is read from `$PDK_ROOT`.
 
 ## Use
 
@@ -118,9 +120,9 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, the scheduler's unit bench, the bench with the RTL checkers,
-`signoff run signoff/backprojector.toml --only lock,design,bench,coverage,mutants`, the self-tests of the pin
-table and the strap-drop estimate, the flow through placement with its checks, and `signoff run --early` on the
+It runs the model tests, the scheduler's unit bench, the bench with the RTL checkers, the band slice's unit
+bench, `signoff run signoff/backprojector.toml --only lock,design,bench,coverage,mutants`, the self-tests of the
+pin table and the strap-drop estimate, the flow through placement with its checks, and `signoff run --early` on the
 placed database. It took 22 minutes on 8 threads in a local run on a clean clone of commit 80a07ca with
 an empty HOME (2026-12-20), while a flow ran beside it.
 
@@ -133,4 +135,5 @@ simulation through every chain; `make check-reset-x`, a four-state Icarus simula
 target), the whole sign-off run, and `make strap-drop` on its power. Add `RECORD="-j 6 --record"` to renew
 `runs/signoff.csv`. A release is judged by a run of its own, `signoff run signoff/backprojector.toml
 --release`, since sign-off does not record in a release run. `make pins` regenerates the pin table of the
-integration notes, and `make model` runs the Murphi models (outside CI).
+integration notes, and `make model` runs the Murphi models (outside CI). `make formal` proves the band rule on
+the RTL and shows its counterexample with the queues' claims forced low, in about two minutes (outside CI).
