@@ -105,7 +105,8 @@ module band_harness #(
     .half_writable    (half_writable)
   );
 
-  // A stepping ray starts where a ray within 8,192 voxels of the slice can reach it.
+  // A stepping ray starts within 128 rows of the slice. Its 64 steps then stay inside the 9-bit range, and a
+  // ray that starts farther out never reaches the slice.
   for (genvar i = 0; i < LANES; i++) begin : g_start
     if (STEPPING_LANES[i]) begin : g_stepping
       always_comb begin
@@ -172,7 +173,8 @@ module band_harness #(
   // in-flight lemmas
   // An update of a half that is retiring is nowhere between the lanes and the SRAM write, and none is once a
   // pending half is armed with its claims seen clear. The queues are read from their entries rather than
-  // their claims. The two lemmas make the band rule inductive.
+  // their claims. LEMMAS 1 makes the band rule inductive on the RTL, and LEMMAS 2 on the copy whose banks
+  // never claim a half, where the bank pipelines are left out of both lemmas.
   logic [1:0] front_flight;
   logic [7:0][1:0] stage_flight;
   logic [1:0] bank_flight;

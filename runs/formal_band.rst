@@ -1,0 +1,222 @@
+Band rule: formal check
+=======================
+
+The band rule says that no update for a half is written into a word after that half's current retirement sweep
+has read it. The bench asserts it with checkers bound into every bank (``make test-probes``), and review finding
+S3 asked whether the request queues' half claims are needed for it. No bench run had shown that they are. Here
+the rule is proved with SymbiYosys on the RTL that carries it, and checked again on a copy whose queues never
+claim a half (``make formal``).
+
+Harness
+-------
+
+``formal/band_slice.sv`` wires band control, the request queues of six lanes, the scheduler, the crossbar
+register, the eight bank pipelines and the retire unit as the top level does, with its own copy of the top
+level's OR of the claims. ``formal/band_harness.sv`` resets it in the first cycle, drives every other input
+freely and holds the property. The lanes are stand-ins, and everything ahead of them (ingress, filter,
+dispatch, register file, register port) is replaced by free inputs of band control.
+
+.. list-table:: Reductions and constraints
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - Part
+     - In the harness
+     - Why the result carries over, or what it leaves out
+   * - Lanes
+     - ``formal/lane_stand_in.sv``: takes a ray of either half only in a cycle in which band control shows that
+       half writable, and until the ray ends it may send any update of its half, to any bank and word, in any
+       cycle. The output slot holds a waiting update until its queue has room, and the lane claims a half for
+       its ray and for the waiting update, as ``ray_lane`` does.
+     - Every update sequence that the Ray updates section lets a lane emit is among these, so a proof covers
+       the real lanes. A counterexample may need an update order that no ray has.
+   * - SRAM
+     - ``formal/sram_stand_in.sv`` stores nothing, and every read returns a free word.
+     - Accumulated values reach no control signal of the bank, so the sweep, the claims and the writes are
+       the same for any contents.
+   * - Update values, ``SHIFT``
+     - Zero
+     - They reach only the data path.
+   * - Band control inputs
+     - Free in every cycle: start, stop, framing error, the front end's status, dispatch blocked, and view done
+       with any tag and half, in any order.
+     - This includes every order that dispatch and ingress can make, and many that they cannot.
+   * - Slice stream
+     - ``m_axis_tready`` free
+     -
+   * - Resets
+     - ``rst_n`` low in the first cycle only
+     - A reset of the core alone restarts the same state. The ``lite_clk`` domain is absent.
+   * - Word
+     - One free word address, fixed for the run, checked in all eight banks
+     - The property holds for every word if it holds for a free one.
+   * - Reduced band (``cover``, ``weak`` and the searches)
+     - Copies of ``bank.sv`` and ``retire.sv`` made by make under ``build/formal/reduced``: a sweep covers eight
+       words of each half (row 0) and a slice ends after eight beats. The lanes' words are limited to 0 to 7.
+     - Starting the engine clears the band twice (1,024 words each), which puts the first retirement of the
+       full RTL beyond 2,000 cycles. The reduced sweep is the first row of the full one.
+   * - Weakened copy
+     - ``build/formal/weakened/voq.sv``, made by make with ``sed``: both ``holds_half`` lines of ``voq.sv`` keep
+       their initial zero
+     - The queues' claims are forced low and nothing else changes.
+   * - Plain run (``weak`` and the searches)
+     - No stop, no framing error and dispatch never blocked
+     - Narrows the search to a run that the ports can make in normal operation.
+
+The property is the band rule as the bench's checker states it. Each bank keeps a flag for the free word that
+is set when the current sweep of its half reads it (the retire write of the word) and cleared when the half
+enters its retiring state. An update written into the word while its half retires and the flag is set fails
+the assertion.
+
+The full-size proof needs two lemmas about updates in flight, which are proved with it. While a half retires,
+no lane, queue entry, crossbar register or bank pipeline stage holds an update for it, and none does once a
+pending half is armed with its claims seen clear. The queues are read from their entries, not from their
+claims. A third lemma gives each queue's invariant: the valid entries run from the read pointer, the write
+pointer follows them, and the request and full flags match them. Without it the induction starts from queues
+whose request flag is up with no entry behind it.
+
+With the banks' claims dropped, a retirement may start while a bank pipeline still holds an update of its half,
+so the ``banks`` run replaces the bank part of the first two lemmas with three others: while a half retires, no
+retire read is ahead of one of its updates in a pipeline, no update of the checked word is in a pipeline once
+the sweep has read it, and a bank has no sweep in progress while band control has none.
+
+Runs
+----
+
+``make formal`` at commit COMMIT, DATE, with sby 0.68, yosys 0.69 and yices. Each run is one sby task of
+``formal/band.sby`` on one thread. A run that ends with another status than the one expected, or does not end
+within ``FORMAL_TIMEOUT`` (1,800 s), fails the target.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 30 26 12 22
+
+   * - Task
+     - Model
+     - Method
+     - Time
+     - Result
+   * - ``prove``
+     - RTL, full band (512 words a half), free lanes, lemmas on
+     - k-induction, depth 4 (basecase and induction step), smtbmc with yices
+     - PROVE_TIME
+     - PASS, proof by k-induction
+   * - ``cover``
+     - RTL with the reduced band, free lanes
+     - cover to 80 cycles
+     - COVER_TIME
+     - all three reached: the engine runs (cycle 50), a sweep reads the word (53), a retirement is due but for
+       queued updates (58)
+   * - ``weak``
+     - weakened queues, reduced band, free lanes, plain run
+     - bounded model check to 80 cycles
+     - WEAK_TIME
+     - FAIL at cycle 61, the band rule in bank 3
+   * - ``banks``
+     - RTL with every bank pipeline's claims dropped (``build/formal/weakened/bank.sv``), full band, free lanes
+     - k-induction, depth 4, with the lemmas below
+     - BANKS_TIME
+     - PASS, proof by k-induction
+
+The induction needs no bound on the sweep or on the wait in a queue, so it covers the full band with its 512-word
+sweeps, every wait of the scheduler and every retirement after the first. ``make formal FORMAL_TIMEOUT=3`` on
+the same tree stopped the proof after 3 s and exited with status 2, which is how a time-out fails the target.
+
+Counterexample with the queues' claims low
+------------------------------------------
+
+The trace runs as follows, in cycles of the harness (the engine runs from cycle 50):
+
+#. Cycle 52: lanes 0, 2 and 3 each send an update for word 0 of half 1 to bank 3 and end their rays. The queues
+   take them in the next cycle. Half 1 becomes pending, and a view done for it has been seen.
+#. Cycle 53: no lane claims half 1 any more, and the queues, which should, do not. Band control sees the claims
+   clear and starts the retirement of half 1 in cycle 54.
+#. Cycle 55: bank 3 grants lane 3, which also holds a grant of bank 2 and accepts bank 2, as its accept pointer
+   says. Bank 3 is unmatched, so its crossbar slot in cycle 56 is empty, and the sweep, active from cycle 56,
+   reads word 0 in that slot.
+#. Cycle 56: bank 3 grants lane 3 again, which accepts it now. The update reaches the write stage in cycle 61,
+   one cycle after the sweep wrote zero to the word.
+
+This is the case that the review finding describes: with one iteration of request, grant and accept, a bank
+stays unmatched while a queue still requests it, and retirement takes the empty slot. On the RTL the queues
+claim half 1 in cycle 53, so the retirement waits until the last of the three updates has left the queues.
+
+Directed run
+~~~~~~~~~~~~
+
+The ports cannot make this trace as it stands. Its lanes send an update for word 0 and end their rays in the
+next cycle, while a real ray goes on for two cycles per column that remains. After an update in row 0 at column
+x, an x-major ray runs at least 2 x (63 - x) more cycles, and a y-major ray meets row 0 only at its start.
+Because the lanes' claims hold a retirement until every ray of the slice has ended, an update that the sweep can
+overtake must have waited in its queue for about the rest of its ray. The specification bounds a request's wait
+at 78 cycles outside retire holds, which does not rule that out for an update near the end of a row, or for the
+second entry of a queue, which waits behind the first. Whether rays can do it is the question of the searches
+in Rays that step, below.
+
+The trace is therefore replayed on a unit bench of the same slice, ``tb/band_unit_tb.sv``, built with the
+full-size RTL and the kit's SRAM model. ``scripts/band_trace.py`` writes the harness's inputs from the first
+running cycle on into ``tests/cases/band_queue_claims.txt`` (``make band-stimulus``). The bench clears the band,
+starts the engine, replays the stimulus with a value of its own on every update, then lets every pending slice
+retire and compares each retired voxel with the sum of the updates of its half. The band rule checker of
+``tb/backprojector_probes.sv`` is bound into the banks. ``make test-band-unit`` builds the bench on the RTL and
+on the weakened copy and requires a pass on the first and a failure of both checks on the second::
+
+   rtl  replayed 13 lines of tests/cases/band_queue_claims.txt, up to cycle 2081
+   rtl  PROBES band rule: 8192 retire reads, 0 updates of a retiring half ahead of the sweep, 0 behind it
+   rtl  PROBES retirement due and held back only by queued updates for 1 cycles
+   rtl  2 slices retired, 0 voxels differ
+   rtl  BENCH PASS
+   weak [20795000] %Error: backprojector_probes.sv:79: Assertion failed in band_unit_tb.dut.g_bank[3].u_bank.u_band_rule_probe.unnamedblk5: band rule: bank 3, word 0 (row 0), half 1, cycle 2079: update written after the retirement sweep read the word
+   weak ERROR cycle 2082: slice 0 (half 1), beat 0, voxel 3 (bank 3, word 0) is 277, expected 1322
+   weak PROBES band rule: 8192 retire reads, 2 updates of a retiring half ahead of the sweep, 1 behind it
+   weak 2 slices retired, 1 voxels differ
+   weak BENCH FAIL
+
+The lost update (1,045) stays in the cleared word and would also be added to the next slice of half 1.
+``make test`` runs the unit bench.
+
+Rays that step
+~~~~~~~~~~~~~~
+
+``formal/ray_stand_in.sv`` is a lane that follows the Ray updates section. A ray steps its major coordinate up
+to 63 with two update slots per position, lower voxel first, each sent only if it lies in the slice, and the
+lower voxel's minor coordinate moves by at most one per position and always in the same direction. A ray may
+begin at any position, which stands for a ray whose earlier positions all fall outside the slice but without
+the cycles that they take. The searches run on the weakened copy with the reduced band and the plain run, as
+tasks of ``formal/band.sby`` started from ``formal/`` with ``sby -f band.sby TASK -d ../build/formal/TASK``:
+
+* ``steps``: three lanes, all stepping, from reset.
+* ``guided``: three stepping lanes, from the first running cycle of the cover trace of ``guided_start``, which
+  yosys ``sim`` replays and writes back as the initial state. Lane 0 runs the tail of a tag 1 ray along row 0
+  (x = 56 to 63, only the upper voxels in the slice), so its last updates go to word 7 of each bank. The other
+  lanes run rays of the other half, the checked word is word 7 of half 1, and the slice stream is always ready.
+* ``mixed``: as ``guided`` with six lanes, of which only lane 0 steps and the others send free updates of the
+  other half.
+
+SEARCH_TABLE
+
+None of them reaches a counterexample, and none reaches the depth that would settle the question, a whole
+sweep of the reduced band plus the longest wait in a queue after the first possible retirement (about 54 + 8 +
+78 cycles from reset at six lanes). The searches are undecided, so the queues' claims are not listed as logic
+that no reachable state needs, and whether the ports can make them necessary stays open.
+
+
+Mutants 4 and 20
+----------------
+
+Neither mutant weakens the queues' claims, so the counterexample above says nothing new about them. Mutant 4
+drops the half 0 claims of some banks in the top level's OR of the bank pipelines' claims, and the ``banks`` run
+proves the band rule with every bank claim dropped. The pipeline is in order, so a sweep's read enters behind
+every update already there and forwards it. Mutant 20 makes lane 1's queues claim half 0 for every entry they
+hold, which only adds claims and can only postpone a retirement. Both therefore stay survivors for the reasons
+in the table of survivors (Bench and mutants). The unit bench cannot count in the mutation check, which mutates
+the flattened top and runs only the top-level bench.
+
+Not checked
+-----------
+
+* The proof covers the slice between band control and the SRAM. Dispatch's side of the rule, that no ray is
+  handed out for a half that is not writable, is assumed through the lanes' stand-in and is the subject of the
+  Murphi band model.
+* The reduced runs end at 80 cycles and cover the first retirement only.
+* Whether the ports can make the queues' claims necessary is open (above).
