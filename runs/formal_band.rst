@@ -127,26 +127,27 @@ Counterexample with the queues' claims low
 
 The trace runs as follows, in cycles of the harness (the engine runs from cycle 50):
 
-#. Cycle 52: lanes 0, 2 and 3 each send an update for word 0 of half 1 to bank 3 and end their rays. The queues
-   take them in the next cycle. Half 1 becomes pending, and a view done for it has been seen.
+#. Cycle 52: lanes 0 and 3 each send an update for word 0 of half 1 to bank 3 and end their rays. Lane 4 sends
+   one of half 1 to bank 0, and lane 2 one of half 0 to bank 3. Half 1 becomes pending, since a view done for it
+   has been seen.
 #. Cycle 53: no lane claims half 1 any more, and the queues, which should, do not. Band control sees the claims
-   clear and starts the retirement of half 1 in cycle 54.
+   clear and starts the retirement of half 1 in cycle 54. Bank 3 takes lane 0's update in cycle 53 and lane 2's
+   in cycle 54.
 #. Cycle 55: bank 3 grants lane 3, which also holds a grant of bank 2 and accepts bank 2, as its accept pointer
-   says. Bank 3 is unmatched, so its crossbar slot in cycle 56 is empty, and the sweep, active from cycle 56,
-   reads word 0 in that slot.
+   says. Bank 3's crossbar slot in cycle 56 is empty, and the sweep, active from cycle 56, reads word 0 in it.
 #. Cycle 56: bank 3 grants lane 3 again, which accepts it now. The update reaches the write stage in cycle 61,
    one cycle after the sweep wrote zero to the word.
 
 This is the case that the review finding describes: with one iteration of request, grant and accept, a bank
 stays unmatched while a queue still requests it, and retirement takes the empty slot. On the RTL the queues
-claim half 1 in cycle 53, so the retirement waits until the last of the three updates has left the queues.
+claim half 1 in cycle 53, so the retirement waits until lane 3's update has left its queue.
 
 Directed run
 ~~~~~~~~~~~~
 
 The ports cannot make this trace as it stands. Its lanes send an update for word 0 and end their rays in the
 next cycle, while a real ray goes on for two cycles per column that remains. After an update in row 0 at column
-x, an x-major ray runs at least 2 x (63 - x) more cycles, and a y-major ray meets row 0 only at its start.
+x, an x-major ray runs at least 2(63 - x) more cycles, and a y-major ray meets row 0 only at its start.
 Because the lanes' claims hold a retirement until every ray of the slice has ended, an update that the sweep can
 overtake must have waited in its queue for about the rest of its ray. The specification bounds a request's wait
 at 78 cycles outside retire holds, which does not rule that out for an update near the end of a row, or for the
@@ -199,7 +200,6 @@ None of them reaches a counterexample, and none reaches the depth that would set
 sweep of the reduced band plus the longest wait in a queue after the first possible retirement (about 54 + 8 +
 78 cycles from reset at six lanes). The searches are undecided, so the queues' claims are not listed as logic
 that no reachable state needs, and whether the ports can make them necessary stays open.
-
 
 Mutants 4 and 20
 ----------------
