@@ -351,7 +351,7 @@ test-band-unit: $(FORMAL_BUILD)/weakened/voq.sv
 	grep -v '^- ' $(BAND_UNIT_BUILD)/weak.log | sed 's/^/weak /'; \
 	[ "$$(grep -v '^- ' $(BAND_UNIT_BUILD)/weak.log | tail -n 1)" = "BENCH FAIL" ] \
 	  && grep -q "update written after the retirement sweep read the word" $(BAND_UNIT_BUILD)/weak.log \
-	  && grep -q "voxels differ" $(BAND_UNIT_BUILD)/weak.log \
+	  && grep -qE "^[1-9][0-9]* voxels differ|, [1-9][0-9]* voxels differ" $(BAND_UNIT_BUILD)/weak.log \
 	  || { echo "the bench passed the copy whose queues never claim a half"; exit 1; }
 
 # Stimulus of the unit bench, written from the counterexample of make formal's weak run

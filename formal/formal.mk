@@ -50,7 +50,7 @@ endef
 
 # band rule on the RTL, by induction
 $(eval $(call formal_run,prove,PASS))
-# both covers reached on the reduced model
+# every cover reached on the reduced band
 $(eval $(call formal_run,cover,PASS))
 # a counterexample with the queues' claims forced low
 $(eval $(call formal_run,weak,FAIL))
