@@ -21,7 +21,7 @@ export THREADS PYTHON RTL_FILES
 
 .DELETE_ON_ERROR:
 .PHONY: all synth floorplan pdn place cts grt route eco final gds views signoff check-place check-floorplan check-floorplan-selftest signoff-early clean FORCE
-.PHONY: ci test test-model test-bench test-islip test-probes test-band-unit band-stimulus model formal pins pins-selftest strap-drop strap-drop-selftest
+.PHONY: ci test test-model test-bench test-islip test-probes test-band-unit band-stimulus band-stimulus-tail model formal pins pins-selftest strap-drop strap-drop-selftest
 all: place
 
 # Inputs of each stage, by content
@@ -326,15 +326,15 @@ test-probes:
 
 include formal/formal.mk
 
-# Unit bench of the band slice on the stimulus of make formal's counterexample. It must pass on the RTL and
-# fail on the copy whose queues never claim a half.
+# Unit bench of the band slice on the counterexamples of the band rule harness. Each stimulus must pass on the
+# RTL and fail on the copy whose queues never claim a half.
 BAND_UNIT_BUILD ?= build/band_unit
 BAND_UNIT_FILES := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   rtl/islip.sv rtl/crossbar.sv rtl/sram_wrapper.sv rtl/bank.sv rtl/retire.sv rtl/band_control.sv \
   formal/lane_stand_in.sv formal/ray_stand_in.sv formal/band_slice.sv \
   tb/backprojector_tb_pkg.sv tb/backprojector_probes.sv tb/band_unit_tb.sv
-BAND_STIMULUS := tests/cases/band_queue_claims.txt
+BAND_STIMULI := tests/cases/band_queue_claims.txt tests/cases/band_queue_claims_tail.txt
 define band_unit_build
 	@mkdir -p $(BAND_UNIT_BUILD)/$(1)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j 2 \
@@ -344,19 +344,31 @@ endef
 test-band-unit: $(FORMAL_BUILD)/weakened/voq.sv
 	$(call band_unit_build,rtl,rtl/voq.sv)
 	$(call band_unit_build,weak,$(FORMAL_BUILD)/weakened/voq.sv)
-	@$(BAND_UNIT_BUILD)/rtl/bench +stimulus=$(BAND_STIMULUS) > $(BAND_UNIT_BUILD)/rtl.log 2>&1; \
-	grep -v '^- ' $(BAND_UNIT_BUILD)/rtl.log | sed 's/^/rtl  /'; \
-	[ "$$(grep -v '^- ' $(BAND_UNIT_BUILD)/rtl.log | tail -n 1)" = "BENCH PASS" ] || exit 1
-	@$(BAND_UNIT_BUILD)/weak/bench +stimulus=$(BAND_STIMULUS) +verilator+error+limit+100 > $(BAND_UNIT_BUILD)/weak.log 2>&1; \
-	grep -v '^- ' $(BAND_UNIT_BUILD)/weak.log | sed 's/^/weak /'; \
-	[ "$$(grep -v '^- ' $(BAND_UNIT_BUILD)/weak.log | tail -n 1)" = "BENCH FAIL" ] \
-	  && grep -q "update written after the retirement sweep read the word" $(BAND_UNIT_BUILD)/weak.log \
-	  && grep -qE "^[1-9][0-9]* voxels differ|, [1-9][0-9]* voxels differ" $(BAND_UNIT_BUILD)/weak.log \
-	  || { echo "the bench passed the copy whose queues never claim a half"; exit 1; }
+	@for stimulus in $(BAND_STIMULI); do \
+	  name=$$(basename $$stimulus .txt); \
+	  $(BAND_UNIT_BUILD)/rtl/bench +stimulus=$$stimulus > $(BAND_UNIT_BUILD)/$$name.rtl.log 2>&1; \
+	  grep -v '^- ' $(BAND_UNIT_BUILD)/$$name.rtl.log | sed 's/^/rtl  /'; \
+	  [ "$$(grep -v '^- ' $(BAND_UNIT_BUILD)/$$name.rtl.log | tail -n 1)" = "BENCH PASS" ] || exit 1; \
+	  $(BAND_UNIT_BUILD)/weak/bench +stimulus=$$stimulus +verilator+error+limit+100 > $(BAND_UNIT_BUILD)/$$name.weak.log 2>&1; \
+	  grep -v '^- ' $(BAND_UNIT_BUILD)/$$name.weak.log | sed 's/^/weak /'; \
+	  [ "$$(grep -v '^- ' $(BAND_UNIT_BUILD)/$$name.weak.log | tail -n 1)" = "BENCH FAIL" ] \
+	    && grep -q "update written after the retirement sweep read the word" $(BAND_UNIT_BUILD)/$$name.weak.log \
+	    && grep -qE ", [1-9][0-9]* voxels differ" $(BAND_UNIT_BUILD)/$$name.weak.log \
+	    || { echo "$$stimulus: the bench passed the copy whose queues never claim a half"; exit 1; }; \
+	done
 
-# Stimulus of the unit bench, written from the counterexample of make formal's weak run
+# Stimuli of the unit bench, written from the counterexamples of make formal's weak run and of the mixed3
+# search, which starts from the last state of mixed3_start's cover trace
 band-stimulus: $(FORMAL_BUILD)/weak.result
-	$(PYTHON) scripts/band_trace.py $(FORMAL_BUILD)/weak/engine_0/trace.vcd $(BAND_STIMULUS)
+	$(PYTHON) scripts/band_trace.py $(FORMAL_BUILD)/weak/engine_0/trace.vcd tests/cases/band_queue_claims.txt
+
+band-stimulus-tail: $(FORMAL_INPUTS)
+	rm -rf $(FORMAL_BUILD)/mixed3_start $(FORMAL_BUILD)/mixed3
+	cd $(FORMAL_SOURCE) && $(SBY) -f band.sby mixed3_start -d ../$(FORMAL_BUILD)/mixed3_start > ../$(FORMAL_BUILD)/mixed3_start.log 2>&1 || true
+	cd $(FORMAL_SOURCE) && $(SBY) -f band.sby mixed3 -d ../$(FORMAL_BUILD)/mixed3 > ../$(FORMAL_BUILD)/mixed3.log 2>&1 || true
+	test "$$(cut -d ' ' -f 1 $(FORMAL_BUILD)/mixed3/status)" = "FAIL"
+	$(PYTHON) scripts/band_trace.py $(FORMAL_BUILD)/mixed3/engine_0/trace.vcd tests/cases/band_queue_claims_tail.txt \
+	  --before $(FORMAL_BUILD)/mixed3_start/engine_0/trace0.vcd --lanes 3
 
 test: test-model test-islip test-probes test-band-unit test-bench
 

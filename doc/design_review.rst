@@ -110,11 +110,11 @@ by their plusargs (``test=NAME``).
      - Murphi band model (the weakened rule gives a counterexample); ``make test-probes`` asserts the band rule
        in every bank and fails ``test=workload`` and ``test=model`` with the lanes' claims forced off.
        ``make formal`` proves the rule on the RTL by induction, and again with the bank pipelines' claims
-       dropped. With the queues' claims forced low it gives a counterexample: a bank grants a lane that
-       accepts another bank, and the sweep reads a word in the empty slot while an update for it waits in a
-       queue. ``make test-band-unit`` replays it on the full-size slice and fails only on the weakened copy.
-       No run at the ports breaks the rule with the queues' claims low, and whether the ports can is open
-       (Band rule: formal check).
+       dropped. With the queues' claims forced low it gives counterexamples, one with a lane whose last updates
+       follow the ray order: a bank grants lanes that accept other banks, and the sweep reads a word in the
+       empty slots while an update for it waits in a queue. ``make test-band-unit`` replays both on the
+       full-size slice and fails only on the weakened copy. No run at the ports breaks the rule with the
+       queues' claims low, and whether the ports can is open (Band rule: formal check).
    * - S4
      - The skew between the ``clk`` and ``lite_clk`` pins was bounded nowhere. A 0.3 ns late ``lite_clk`` breaks
        hold on the crossing paths while both the chip and the block sign off clean.

@@ -473,17 +473,21 @@ Formal check of the band rule
 bank pipelines and the retire unit, with free lanes and a data-free SRAM (the record Band rule: formal check
 gives every reduction). On the full-size RTL the band rule is proved by k-induction, and so it is with the bank
 pipelines' claims dropped. With the queues' claims forced low the harness gives a counterexample at cycle 61 of
-a reduced band: bank 3 grants lane 3, which accepts bank 2, so the sweep reads word 0 of half 1 in bank 3's
+a reduced band: bank 7 grants lane 3, which accepts bank 4, so the sweep reads word 0 of half 1 in bank 7's
 empty slot while lane 3's update for that word waits, and the update is written one cycle after the sweep's
 zero. This is the gap in the explanation of Queued updates at a retirement: a bank can stay unmatched while a
 queue still requests it.
 
-The free lanes send an update for word 0 and end their rays in the next cycle, which no ray does, so the trace
-is replayed on a unit bench of the same slice (``make test-band-unit``), where it fails on the weakened copy (the
-band rule checker and one retired voxel short by the lost update) and passes on the RTL. Neither mutant 4 nor 20
-weakens the queues' claims, so both remain survivors for the reasons above, and the mutation check cannot count
-the unit bench. Whether a port sequence can make a real ray's update wait long enough is open: a search with
-rays that step as the specification says found no counterexample to the depths in that record.
+The free lanes send an update for word 0 and end their rays in the next cycle, which no ray does. A search in
+which one lane runs the tail of a real ray along row 0 and two others send free updates of the other half also
+ends in a counterexample: the ray's update for word 7 of bank 7 waits 18 cycles while lanes 1 and 2 in turn hold
+bank 7's grant and accept other banks, and bank 7's sweep reads words 0 to 7 in the empty slots. Both traces are
+replayed on a unit bench of the slice (``make test-band-unit``), where they fail on the weakened copy (the band
+rule checker, and a retired voxel short by the lost update) and pass on the RTL. Neither mutant 4 nor 20 weakens
+the queues' claims, so both remain survivors for the reasons above, and the mutation check cannot count the unit
+bench. Whether rays of the other half's views, as dispatch hands them out, can make the traffic of lanes 1 and 2
+is open: a search with every lane stepping as the specification says found no counterexample to the depths in
+that record.
 
 Weaknesses
 ----------
@@ -493,7 +497,7 @@ that waits in a request queue was written before the sweep reached its word in e
 queues' half claims forced low, retirements start with updates of their slice still queued, yet the band rule
 holds and every run passes at the ports. ``test=retire`` then fails only on its reach check, which reads the
 claims themselves (Checkers in the RTL). The top-level bench therefore cannot show that the queue claims work.
-The unit bench of the band slice does (``make test-band-unit``), on a stimulus that no port sequence is known to
+The unit bench of the band slice does (``make test-band-unit``), on stimuli that no port sequence is known to
 make, and ``make formal`` proves that the bank claims are redundant behind the in-order bank pipeline. With the
 lanes' claims forced low, only ``test=workload`` fails at the ports, and ``test=model`` fails on the band rule
 checker alone.

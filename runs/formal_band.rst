@@ -127,15 +127,14 @@ Counterexample with the queues' claims low
 
 The trace runs as follows, in cycles of the harness (the engine runs from cycle 50):
 
-#. Cycle 52: lanes 0 and 3 each send an update for word 0 of half 1 to bank 3 and end their rays. Lane 4 sends
-   one of half 1 to bank 0, and lane 2 one of half 0 to bank 3. Half 1 becomes pending, since a view done for it
-   has been seen.
+#. Cycle 52: lane 3 sends an update for word 0 of half 1 to bank 7 and ends its ray, and lane 0 sends one of half
+   0 to bank 7. Half 1 becomes pending, since a view done for it has been seen.
 #. Cycle 53: no lane claims half 1 any more, and the queues, which should, do not. Band control sees the claims
-   clear and starts the retirement of half 1 in cycle 54. Bank 3 takes lane 0's update in cycle 53 and lane 2's
-   in cycle 54.
-#. Cycle 55: bank 3 grants lane 3, which also holds a grant of bank 2 and accepts bank 2, as its accept pointer
-   says. Bank 3's crossbar slot in cycle 56 is empty, and the sweep, active from cycle 56, reads word 0 in it.
-#. Cycle 56: bank 3 grants lane 3 again, which accepts it now. The update reaches the write stage in cycle 61,
+   clear and starts the retirement of half 1 in cycle 54. Bank 7 takes lane 0's update in cycle 53 and one of
+   lane 2 in cycle 54, since its grant pointer puts both ahead of lane 3.
+#. Cycle 55: bank 7 grants lane 3, which also holds a grant of bank 4 and accepts bank 4, as its accept pointer
+   says. Bank 7's crossbar slot in cycle 56 is empty, and the sweep, active from cycle 56, reads word 0 in it.
+#. Cycle 56: bank 7 grants lane 3 again, which accepts it now. The update reaches the write stage in cycle 61,
    one cycle after the sweep wrote zero to the word.
 
 This is the case that the review finding describes: with one iteration of request, grant and accept, a bank
@@ -163,18 +162,18 @@ retire and compares each retired voxel with the sum of the updates of its half. 
 on the weakened copy and requires a pass on the first and a failure of both checks on the second::
 
    rtl  replayed 13 lines of tests/cases/band_queue_claims.txt, up to cycle 2081
-   rtl  PROBES band rule: 8192 retire reads, 0 updates of a retiring half ahead of the sweep, 0 behind it
-   rtl  PROBES retirement due and held back only by queued updates for 1 cycles
-   rtl  2 slices retired, 0 voxels differ
+   rtl  PROBES band rule: 4096 retire reads, 0 updates of a retiring half ahead of the sweep, 0 behind it
+   rtl  PROBES retirement due and held back only by queued updates for 4 cycles
+   rtl  1 slices retired, 0 voxels differ
    rtl  BENCH PASS
-   weak [20795000] %Error: backprojector_probes.sv:79: Assertion failed in band_unit_tb.dut.g_bank[3].u_bank.u_band_rule_probe.unnamedblk5: band rule: bank 3, word 0 (row 0), half 1, cycle 2079: update written after the retirement sweep read the word
-   weak ERROR cycle 2082: slice 0 (half 1), beat 0, voxel 3 (bank 3, word 0) is 277, expected 1322
-   weak PROBES band rule: 8192 retire reads, 2 updates of a retiring half ahead of the sweep, 1 behind it
-   weak 2 slices retired, 1 voxels differ
+   weak [20795000] %Error: backprojector_probes.sv:79: Assertion failed in band_unit_tb.dut.g_bank[7].u_bank.u_band_rule_probe.unnamedblk5: band rule: bank 7, word 0 (row 0), half 1, cycle 2079: update written after the retirement sweep read the word
+   weak ERROR cycle 2084: slice 0 (half 1), beat 0, voxel 7 (bank 7, word 0) is 0, expected 1045
+   weak PROBES band rule: 4096 retire reads, 0 updates of a retiring half ahead of the sweep, 1 behind it
+   weak 1 slices retired, 1 voxels differ
    weak BENCH FAIL
 
 The lost update (1,045) stays in the cleared word and would also be added to the next slice of half 1.
-``make test`` runs the unit bench.
+``make test`` runs the unit bench on this stimulus and on the one below.
 
 Rays that step
 ~~~~~~~~~~~~~~
@@ -187,19 +186,86 @@ the cycles that they take. The searches run on the weakened copy with the reduce
 tasks of ``formal/band.sby`` started from ``formal/`` with ``sby -f band.sby TASK -d ../build/formal/TASK``:
 
 * ``steps``: three lanes, all stepping, from reset.
-* ``guided``: three stepping lanes, from the first running cycle of the cover trace of ``guided_start``, which
-  yosys ``sim`` replays and writes back as the initial state. Lane 0 runs the tail of a tag 1 ray along row 0
-  (x = 56 to 63, only the upper voxels in the slice), so its last updates go to word 7 of each bank. The other
-  lanes run rays of the other half, the checked word is word 7 of half 1, and the slice stream is always ready.
-* ``mixed``: as ``guided`` with six lanes, of which only lane 0 steps and the others send free updates of the
-  other half.
+* ``guided``: three stepping lanes, from the state at the end of the cover trace of ``guided_start``, in which
+  the engine has just entered RUNNING (yosys ``sim`` replays the trace and writes its last state back as the
+  initial one). Lane 0 runs the tail of an x-major tag 1 ray from x = 56 that enters row 0 from below, so its
+  last updates go to word 7 of row 0 (and word 15 of row 1 if it rises). The other lanes run rays of the other
+  half, the checked word is word 7 of half 1, and the slice stream is always ready.
+* ``mixed`` and ``mixed3``: as ``guided`` with six and three lanes, of which only lane 0 steps and the others
+  send free updates of the other half.
 
-SEARCH_TABLE
+With a lane 0 tail as in ``guided``, a counterexample needs about 40 cycles after the engine runs: 18 for the
+tail, 4 until the sweep starts, about 12 until the beats of words 0 to 3 have left and the sweep can read word
+7, and the pipeline. That is where every search slowed to several minutes a cycle. The runs of 2026-12-21, each
+on one thread, with times in wall-clock minutes:
 
-None of them reaches a counterexample, and none reaches the depth that would settle the question, a whole
-sweep of the reduced band plus the longest wait in a queue after the first possible retirement (about 54 + 8 +
-78 cycles from reset at six lanes). The searches are undecided, so the queues' claims are not listed as logic
-that no reachable state needs, and whether the ports can make them necessary stays open.
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Task
+     - Lanes
+     - Result
+   * - ``steps``
+     - 3, all stepping
+     - no counterexample in cycles 0 to 70 from reset; stopped in cycle 71 after 11 min
+   * - ``guided``
+     - 3, all stepping
+     - GUIDED_RESULT
+   * - ``guided``, checks from cycle 42 (``skip 42``)
+     - 3, all stepping
+     - GUIDED_SKIP_RESULT
+   * - ``mixed``
+     - 6, lane 0 stepping
+     - no counterexample in cycles 0 to 39; stopped in cycle 40 after 13 min
+   * - ``mixed``, checks from cycle 42 (``skip 42``, depth 56)
+     - 6, lane 0 stepping
+     - FAIL at cycle 42 after 17 min
+   * - ``mixed3``
+     - 3, lane 0 stepping
+     - FAIL at cycle 41 after 6 min
+
+The ``skip`` runs used a copy of ``formal/band.sby`` with those two options changed.
+
+The counterexample of ``mixed3`` (cycles counted from the first running cycle):
+
+#. Cycles 0 to 19: lane 0 takes a ray of half 1 and sends (56, 0) and (57, 0) two cycles apart, then from
+   x = 58 both (x, 0) and (x, 1), one a cycle. Its last three are (62, 1) and (63, 0), both for bank 7, and
+   (63, 1). Lanes 1 and 2 send updates of half 0 meanwhile.
+#. Cycle 21: the lanes no longer claim half 1, and the retirement starts. Bank 7's queue of lane 0 holds (62, 1)
+   and behind it (63, 0), word 7 of row 0.
+#. Cycles 24 to 35: bank 7 takes (62, 1) in cycle 24, and its grant pointer passes to lane 1. Lane 1, then lane
+   2, requests bank 7 and is granted it, but accepts banks 2, 4, 5 and 6 (lane 1) and 0 to 6 (lane 2) first,
+   one a cycle, as their accept pointers say, before it accepts bank 7 in cycle 29 and 35. In the empty slots
+   that this leaves, bank 7's sweep reads words 0 to 7, word 7 in cycle 35.
+#. Cycle 36: the grant pointer comes back to lane 0, whose (63, 0) is accepted and written in cycle 41, after
+   the sweep's zero. It waited 18 cycles.
+
+On the RTL the queues' claims hold the retirement until (63, 0) has left its queue. The
+stimulus, ``tests/cases/band_queue_claims_tail.txt``, is written by ``make band-stimulus-tail`` from the traces
+of ``mixed3_start`` and ``mixed3``, with lane 0's steps turned into the free lane's choices that send the same
+updates, and the unit bench runs it with lanes 3 to 5 idle, which the scheduler treats exactly as a three-lane
+one::
+
+   rtl  replayed 43 lines of tests/cases/band_queue_claims_tail.txt, up to cycle 2111
+   rtl  PROBES band rule: 4096 retire reads, 0 updates of a retiring half ahead of the sweep, 0 behind it
+   rtl  PROBES retirement due and held back only by queued updates for 7 cycles
+   rtl  1 slices retired, 0 voxels differ
+   rtl  BENCH PASS
+   weak [21095000] %Error: backprojector_probes.sv:79: Assertion failed in band_unit_tb.dut.g_bank[7].u_bank.u_band_rule_probe.unnamedblk5: band rule: bank 7, word 7 (row 0), half 1, cycle 2109: update written after the retirement sweep read the word
+   weak ERROR cycle 2112: slice 0 (half 1), beat 7, voxel 7 (bank 7, word 7) is 0, expected 293
+   weak PROBES band rule: 4096 retire reads, 6 updates of a retiring half ahead of the sweep, 1 behind it
+   weak 1 slices retired, 1 voxels differ
+   weak BENCH FAIL
+
+So the gap in the explanation of the bench record is real for a tail in ray order: an update that a real ray
+leaves in a queue can be overtaken by the sweep while two lanes hold bank 7's grant in turn. What the ports add
+is the other lanes' traffic. Lane 2 holds updates for banks 0 to 6 at once and is granted by each in turn, and
+lanes 1 and 2 must be rays of the other half's views, handed out by dispatch about every 16 cycles. Lane 0's ray
+also starts at x = 56 here, where a real one would have spent 112 cycles on the earlier columns and sent
+(50, 0) to (55, 0) on the way. No search with every lane stepping has found or excluded such a case, so whether
+the ports can make the queues' claims necessary stays open, and the claims are not listed as logic that no
+reachable state needs.
 
 Mutants 4 and 20
 ----------------
@@ -219,4 +285,4 @@ Not checked
   handed out for a half that is not writable, is assumed through the lanes' stand-in and is the subject of the
   Murphi band model.
 * The reduced runs end at 80 cycles and cover the first retirement only.
-* Whether the ports can make the queues' claims necessary is open (above).
+* Whether the ports can make the queues' claims necessary is open (Rays that step).

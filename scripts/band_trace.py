@@ -7,14 +7,15 @@ COLUMNS = ["start_pulse", "stop_pulse", "framing_error", "between_lines", "align
            "filter_empty", "dispatch_empty", "dispatch_blocked", "view_done", "view_done_tag",
            "view_done_half", "m_axis_tready", "ray_offer", "ray_half", "ray_end", "emit", "emit_bank",
            "emit_word"]
+STEPPING = ["active", "lead", "phase", "major", "lower", "steep"]
 RUNNING = 0b00010
 
 
-def read_vcd(path):
-    """Values of the harness's top-level signals and of the engine state, one dict per step."""
-    wanted = set(COLUMNS) | {"engine_state"}
+def read_vcd(path, lanes):
+    """Values of the harness's inputs, of the engine state and of the stepping lanes, one dict per step."""
+    top = set(COLUMNS) | {"engine_state"}
     codes = {}
-    depth = 0
+    scopes = []
     steps = []
     current = {}
     with open(path) as vcd:
@@ -23,51 +24,88 @@ def read_vcd(path):
             if not words:
                 continue
             if words[0] == "$scope":
-                depth += 1
+                scopes.append(words[2])
             elif words[0] == "$upscope":
-                depth -= 1
+                scopes.pop()
             elif words[0] == "$var":
-                if depth == 1 and words[4] in wanted:
-                    codes[words[3]] = words[4]
+                name = ".".join(scopes[1:] + [words[4]])
+                if (len(scopes) == 1 and words[4] in top) or ".g_stepping.u_lane." in name:
+                    codes.setdefault(words[3], []).append(name)
             elif words[0].startswith("#"):
                 time = int(words[0][1:])
                 if time > 0 and time % 10 == 0:
                     steps.append(dict(current))
             elif words[0].startswith("b"):
-                if words[1] in codes:
-                    current[codes[words[1]]] = int(words[0][1:].replace("x", "0"), 2)
-            elif words[0][0] in "01xz" and words[0][1:] in codes:
-                current[codes[words[0][1:]]] = 1 if words[0][0] == "1" else 0
+                for name in codes.get(words[1], []):
+                    current[name] = int(words[0][1:].replace("x", "0"), 2)
+            elif words[0][0] in "01xz":
+                for name in codes.get(words[0][1:], []):
+                    current[name] = 1 if words[0][0] == "1" else 0
     steps.append(dict(current))
-    missing = wanted - set(steps[-1])
+    missing = top - set(steps[-1])
     if missing:
         sys.exit(f"band_trace: {path} lacks {', '.join(sorted(missing))}")
     return steps
+
+
+def stepping_lanes(step, lanes):
+    """Lanes driven by the stepping stand-in, from the names of their registers."""
+    return [lane for lane in range(lanes) if f"u_slice.g_lane<{lane}>.g_stepping.u_lane.active" in step]
+
+
+def as_free_lane(step, lane):
+    """The free stand-in's choices that make the update of a stepping lane in this cycle."""
+    value = {name: step[f"u_slice.g_lane<{lane}>.g_stepping.u_lane.{name}"] for name in STEPPING}
+    lower = value["lower"] - 512 if value["lower"] & 256 else value["lower"]
+    minor = lower + value["phase"]
+    x, y = (minor, value["major"]) if value["steep"] else (value["major"], minor)
+    emit = value["active"] and value["lead"] == 0 and 0 <= minor <= 63
+    ending = value["lead"] == 0 and value["phase"] and value["major"] == 63
+    return int(emit), ((x + y) & 7) if emit else 0, ((y & 63) << 3 | (x & 63) >> 3) if emit else 0, int(ending)
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("vcd")
     parser.add_argument("output")
+    parser.add_argument("--before", help="trace whose cycle before RUNNING precedes a trace that starts running")
     parser.add_argument("--lanes", type=int, default=6)
     parser.add_argument("--word-bits", type=int, default=3)
     args = parser.parse_args()
 
-    steps = read_vcd(args.vcd)
+    steps = read_vcd(args.vcd, args.lanes)
     running = next((k for k, step in enumerate(steps) if step["engine_state"] == RUNNING), None)
-    if running is None or running == 0:
-        sys.exit(f"band_trace: the engine never enters RUNNING after the first step of {args.vcd}")
+    if running is None:
+        sys.exit(f"band_trace: the engine never enters RUNNING in {args.vcd}")
+    source = f"{args.vcd}, steps {running} to {len(steps) - 2}"
+    if running > 0:
+        first = steps[running - 1]
+    elif args.before:
+        before = read_vcd(args.before, args.lanes)
+        entry = next((k for k, step in enumerate(before) if step["engine_state"] == RUNNING), 0)
+        if entry == 0:
+            sys.exit(f"band_trace: {args.before} has no cycle before RUNNING")
+        first = before[entry - 1]
+        source = f"{args.before}, step {entry - 1}, and {source}"
+    else:
+        sys.exit(f"band_trace: {args.vcd} runs from its first step, so --before must give the cycle before")
 
-    # The harness masks the lanes' word addresses to its reduced band, and the bench runs the full one.
-    word_mask = sum(((1 << args.word_bits) - 1) << (9 * lane) for lane in range(args.lanes))
+    # The harness masks the free lanes' word addresses to its reduced band, and the bench runs the full one.
+    word_mask = (1 << args.word_bits) - 1
     with open(args.output, "w") as out:
-        out.write(f"# Generated by scripts/band_trace.py from {args.vcd}, steps {running - 1} to "
-                  f"{len(steps) - 2}; do not edit.\n")
+        out.write(f"# Generated by scripts/band_trace.py from {source}; do not edit.\n")
         out.write("# The first line is held until the engine runs, then one line a cycle. Columns in hex:\n")
         out.write("# " + " ".join(COLUMNS) + "\n")
-        for step in steps[running - 1:-1]:
+        for step in [first] + steps[running:-1]:
             values = dict(step)
-            values["emit_word"] &= word_mask
+            words = [(values["emit_word"] >> (9 * lane)) & word_mask for lane in range(args.lanes)]
+            for lane in stepping_lanes(step, args.lanes):
+                emit, bank, word, ending = as_free_lane(step, lane)
+                values["emit"] = values["emit"] & ~(1 << lane) | emit << lane
+                values["emit_bank"] = values["emit_bank"] & ~(7 << 3 * lane) | bank << 3 * lane
+                values["ray_end"] = values["ray_end"] & ~(1 << lane) | ending << lane
+                words[lane] = word
+            values["emit_word"] = sum(word << 9 * lane for lane, word in enumerate(words))
             out.write(" ".join(f"{values[name]:x}" for name in COLUMNS) + "\n")
 
 

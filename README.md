@@ -75,8 +75,9 @@ Closed in release 1.0:
 Open, each with its figure in `runs/`:
 
 - No stimulus at the ports breaks the band rule with the request queues' half claims forced low. `make formal`
-  gives a counterexample there with free lanes, and the band slice's unit bench fails on it, but whether a
-  port sequence can make it is undecided (review finding S3; `runs/formal_band.rst`).
+  and its searches give counterexamples there, one with a lane that follows the ray order and two lanes of free
+  traffic, and the band slice's unit bench fails on both, but whether a port sequence can make one is undecided
+  (review finding S3; `runs/formal_band.rst`).
 - Six mutants survive in sign-off's count (4, 10, 13, 20, 96, 101). The scheduler's unit bench catches 13, but
   the mutation check draws its mutants in the flattened top and cannot count a unit bench. For each of the
   others the specification leaves the difference free (`runs/bench_mutants.rst`).
