@@ -83,9 +83,10 @@ the sweep has read it, and a bank has no sweep in progress while band control ha
 Runs
 ----
 
-``make formal`` at commit COMMIT, DATE, with sby 0.68, yosys 0.69 and yices. Each run is one sby task of
-``formal/band.sby`` on one thread. A run that ends with another status than the one expected, or does not end
-within ``FORMAL_TIMEOUT`` (1,800 s), fails the target.
+``make formal`` at commit 7661305, 2026-12-21 01:39 to 01:41, with sby 0.68, yosys 0.69 and yices. Later
+commits change only documents. Each run is one sby task of ``formal/band.sby`` on one thread. A run that ends
+with another status than the one expected, or does not end within ``FORMAL_TIMEOUT`` (1,800 s), fails the
+target.
 
 .. list-table::
    :header-rows: 1
@@ -99,28 +100,39 @@ within ``FORMAL_TIMEOUT`` (1,800 s), fails the target.
    * - ``prove``
      - RTL, full band (512 words a half), free lanes, lemmas on
      - k-induction, depth 4 (basecase and induction step), smtbmc with yices
-     - PROVE_TIME
+     - 8 s
      - PASS, proof by k-induction
    * - ``cover``
      - RTL with the reduced band, free lanes
      - cover to 80 cycles
-     - COVER_TIME
+     - 73 s
      - all three reached: the engine runs (cycle 50), a sweep reads the word (53), a retirement is due but for
        queued updates (58)
    * - ``weak``
      - weakened queues, reduced band, free lanes, plain run
      - bounded model check to 80 cycles
-     - WEAK_TIME
-     - FAIL at cycle 61, the band rule in bank 3
+     - 35 s
+     - FAIL at cycle 61, the band rule in bank 7
    * - ``banks``
      - RTL with every bank pipeline's claims dropped (``build/formal/weakened/bank.sv``), full band, free lanes
      - k-induction, depth 4, with the lemmas below
-     - BANKS_TIME
+     - 11 s
      - PASS, proof by k-induction
 
+Lines of the run (each task's sby summary, then the target's own table of status, return code and seconds)::
+
+   [../build/formal/prove] summary: successful proof by k-induction.
+   [../build/formal/weak] summary:   failed assertion band_harness._witness_.check_5465 at band_harness.sv:168.9-168.31 step 61
+   [../build/formal/banks] summary: successful proof by k-induction.
+   prove    PASS 0 11
+   cover    PASS 0 77
+   weak     FAIL 2 41
+   banks    PASS 0 14
+
 The induction needs no bound on the sweep or on the wait in a queue, so it covers the full band with its 512-word
-sweeps, every wait of the scheduler and every retirement after the first. ``make formal FORMAL_TIMEOUT=3`` on
-the same tree stopped the proof after 3 s and exited with status 2, which is how a time-out fails the target.
+sweeps, every wait of the scheduler and every retirement after the first. The whole target took 2 min 10 s.
+``make formal FORMAL_TIMEOUT=3`` on the same tree stopped the proof after 3 s and exited with status 2, which is
+how a time-out fails the target.
 
 Counterexample with the queues' claims low
 ------------------------------------------
@@ -159,7 +171,8 @@ running cycle on into ``tests/cases/band_queue_claims.txt`` (``make band-stimulu
 starts the engine, replays the stimulus with a value of its own on every update, then lets every pending slice
 retire and compares each retired voxel with the sum of the updates of its half. The band rule checker of
 ``tb/backprojector_probes.sv`` is bound into the banks. ``make test-band-unit`` builds the bench on the RTL and
-on the weakened copy and requires a pass on the first and a failure of both checks on the second::
+on the weakened copy and requires a pass on the first and a failure of both checks on the second. Lines of
+``make test-band-unit`` at commit 7661305 (2026-12-21 01:46, 33 s)::
 
    rtl  replayed 13 lines of tests/cases/band_queue_claims.txt, up to cycle 2081
    rtl  PROBES band rule: 4096 retire reads, 0 updates of a retiring half ahead of the sweep, 0 behind it
@@ -180,9 +193,9 @@ Rays that step
 
 ``formal/ray_stand_in.sv`` is a lane that follows the Ray updates section. A ray steps its major coordinate up
 to 63 with two update slots per position, lower voxel first, each sent only if it lies in the slice, and the
-lower voxel's minor coordinate moves by at most one per position and always in the same direction. A ray may
-begin at any position, which stands for a ray whose earlier positions all fall outside the slice but without
-the cycles that they take. The searches run on the weakened copy with the reduced band and the plain run, as
+lower voxel's minor coordinate moves by at most one per position and always in the same direction. That takes in
+every straight ray and some staircases that no line makes. A ray may begin at any position, which stands for a
+ray whose earlier positions all fall outside the slice but without the cycles that they take. The searches run on the weakened copy with the reduced band and the plain run, as
 tasks of ``formal/band.sby`` started from ``formal/`` with ``sby -f band.sby TASK -d ../build/formal/TASK``:
 
 * ``steps``: three lanes, all stepping, from reset.
@@ -241,7 +254,8 @@ The counterexample of ``mixed3`` (cycles counted from the first running cycle):
 #. Cycle 36: the grant pointer comes back to lane 0, whose (63, 0) is accepted and written in cycle 41, after
    the sweep's zero. It waited 18 cycles.
 
-On the RTL the queues' claims hold the retirement until (63, 0) has left its queue. The
+Lane 0's lower voxel lies in row -1 at x = 56 and 57 and in row 0 from x = 58 on, as on the line
+y = (x - 57.5) / 8. On the RTL the queues' claims hold the retirement until (63, 0) has left its queue. The
 stimulus, ``tests/cases/band_queue_claims_tail.txt``, is written by ``make band-stimulus-tail`` from the traces
 of ``mixed3_start`` and ``mixed3``, with lane 0's steps turned into the free lane's choices that send the same
 updates, and the unit bench runs it with lanes 3 to 5 idle, which the scheduler treats exactly as a three-lane
@@ -260,8 +274,10 @@ one::
 
 So the gap in the explanation of the bench record is real for a tail in ray order: an update that a real ray
 leaves in a queue can be overtaken by the sweep while two lanes hold bank 7's grant in turn. What the ports add
-is the other lanes' traffic. Lane 2 holds updates for banks 0 to 6 at once and is granted by each in turn, and
-lanes 1 and 2 must be rays of the other half's views, handed out by dispatch about every 16 cycles. Lane 0's ray
+is the other lanes' traffic, which here is free. Lane 2 sends updates to banks 0 to 4 in consecutive cycles and
+each is accepted in the next, which moves across the banks twice as fast as a ray does (a ray's two updates of a
+column go to adjacent banks, and the next column starts on the second of them). Lanes 1 and 2 would have to be
+rays of the other half's views, handed out by dispatch about every 16 cycles. Lane 0's ray
 also starts at x = 56 here, where a real one would have spent 112 cycles on the earlier columns and sent
 (50, 0) to (55, 0) on the way. No search with every lane stepping has found or excluded such a case, so whether
 the ports can make the queues' claims necessary stays open, and the claims are not listed as logic that no
