@@ -1,4 +1,4 @@
-// Free constants for the band rule harness, read with read_verilog -formal
+// Free values for the band rule harness, read with read_verilog -formal
 module formal_anyconst_word (
   output [9:0] value
 );
