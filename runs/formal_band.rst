@@ -83,7 +83,7 @@ the sweep has read it, and a bank has no sweep in progress while band control ha
 Runs
 ----
 
-``make formal`` at commit 7661305, 2026-12-21 01:39 to 01:41, with sby 0.68, yosys 0.69 and yices. Later
+``make formal`` at commit 89ad72a, 2026-12-21 01:54 to 01:56, with sby 0.68, yosys 0.69 and yices. Later
 commits change only documents. Each run is one sby task of ``formal/band.sby`` on one thread. A run that ends
 with another status than the one expected, or does not end within ``FORMAL_TIMEOUT`` (1,800 s), fails the
 target.
@@ -100,23 +100,23 @@ target.
    * - ``prove``
      - RTL, full band (512 words a half), free lanes, lemmas on
      - k-induction, depth 4 (basecase and induction step), smtbmc with yices
-     - 8 s
+     - 6 s
      - PASS, proof by k-induction
    * - ``cover``
      - RTL with the reduced band, free lanes
      - cover to 80 cycles
-     - 73 s
+     - 54 s
      - all three reached: the engine runs (cycle 50), a sweep reads the word (53), a retirement is due but for
        queued updates (58)
    * - ``weak``
      - weakened queues, reduced band, free lanes, plain run
      - bounded model check to 80 cycles
-     - 35 s
+     - 38 s
      - FAIL at cycle 61, the band rule in bank 7
    * - ``banks``
      - RTL with every bank pipeline's claims dropped (``build/formal/weakened/bank.sv``), full band, free lanes
      - k-induction, depth 4, with the lemmas below
-     - 11 s
+     - 12 s
      - PASS, proof by k-induction
 
 Lines of the run (each task's sby summary, then the target's own table of status, return code and seconds)::
@@ -124,14 +124,14 @@ Lines of the run (each task's sby summary, then the target's own table of status
    [../build/formal/prove] summary: successful proof by k-induction.
    [../build/formal/weak] summary:   failed assertion band_harness._witness_.check_5465 at band_harness.sv:168.9-168.31 step 61
    [../build/formal/banks] summary: successful proof by k-induction.
-   prove    PASS 0 11
-   cover    PASS 0 77
+   prove    PASS 0 8
+   cover    PASS 0 59
    weak     FAIL 2 41
    banks    PASS 0 14
 
 The induction needs no bound on the sweep or on the wait in a queue, so it covers the full band with its 512-word
-sweeps, every wait of the scheduler and every retirement after the first. The whole target took 2 min 10 s.
-``make formal FORMAL_TIMEOUT=3`` on the same tree stopped the proof after 3 s and exited with status 2, which is
+sweeps, every wait of the scheduler and every retirement after the first. The whole target took 1 min 52 s.
+``make formal FORMAL_TIMEOUT=3`` on commit 7661305 stopped the proof after 3 s and exited with status 2, which is
 how a time-out fails the target.
 
 Counterexample with the queues' claims low
@@ -172,7 +172,7 @@ starts the engine, replays the stimulus with a value of its own on every update,
 retire and compares each retired voxel with the sum of the updates of its half. The band rule checker of
 ``tb/backprojector_probes.sv`` is bound into the banks. ``make test-band-unit`` builds the bench on the RTL and
 on the weakened copy and requires a pass on the first and a failure of both checks on the second. Lines of
-``make test-band-unit`` at commit 7661305 (2026-12-21 01:46, 33 s)::
+``make test-band-unit`` at commit 89ad72a (2026-12-21 01:56, 34 s)::
 
    rtl  replayed 13 lines of tests/cases/band_queue_claims.txt, up to cycle 2081
    rtl  PROBES band rule: 4096 retire reads, 0 updates of a retiring half ahead of the sweep, 0 behind it
