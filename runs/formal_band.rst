@@ -194,7 +194,8 @@ Rays that step
 ``formal/ray_stand_in.sv`` is a lane that follows the Ray updates section. A ray steps its major coordinate up
 to 63 with two update slots per position, lower voxel first, each sent only if it lies in the slice, and the
 lower voxel's minor coordinate moves by at most one per position and always in the same direction. That takes in
-every straight ray and some staircases that no line makes. A ray may begin at any position, which stands for a
+every straight ray and some staircases that no line makes. Its first lower voxel lies within 128 rows of the
+slice, since a ray that starts farther out never reaches it. A ray may begin at any position, which stands for a
 ray whose earlier positions all fall outside the slice but without the cycles that they take. The searches run on the weakened copy with the reduced band and the plain run, as
 tasks of ``formal/band.sby`` started from ``formal/`` with ``sby -f band.sby TASK -d ../build/formal/TASK``:
 
@@ -224,10 +225,10 @@ on one thread, with times in wall-clock minutes:
      - no counterexample in cycles 0 to 70 from reset; stopped in cycle 71 after 11 min
    * - ``guided``
      - 3, all stepping
-     - GUIDED_RESULT
+     - no counterexample in cycles 0 to 40; stopped in cycle 41 after 62 min
    * - ``guided``, checks from cycle 42 (``skip 42``)
      - 3, all stepping
-     - GUIDED_SKIP_RESULT
+     - stopped in cycle 42, its first check, after 37 min
    * - ``mixed``
      - 6, lane 0 stepping
      - no counterexample in cycles 0 to 39; stopped in cycle 40 after 13 min
