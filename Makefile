@@ -119,32 +119,38 @@ $(FLOW)/9_final.gds: $(FLOW)/9_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(FLOW)/9_final.def $@ > $(LOGS)/9_gds.log 2>&1 || (tail -20 $(LOGS)/9_gds.log; exit 1)
 
 # Hand-off views; each timing model is written in a session with its corner alone
+# VIEW_CHECKPOINT names the database, VIEWS and VIEW_CHECKS the folders of its views and checks.
+VIEW_CHECKPOINT := 9_final
 VIEWS := build/views
-VIEW_INPUTS := $(FLOW)/9_final.odb $(PARASITICS)/9_final_slow.spef $(SETTINGS) flow/views.tcl
+VIEW_LOGS := $(LOGS)
+VIEW_FINAL := $(FLOW)/$(VIEW_CHECKPOINT)
+VIEW_SPEF := $(PARASITICS)/$(VIEW_CHECKPOINT)
+VIEW_ENV := CHECKPOINT=$(VIEW_CHECKPOINT) VIEWS_DIR=$(VIEWS)
+VIEW_INPUTS := $(VIEW_FINAL).odb $(VIEW_SPEF)_slow.spef $(SETTINGS) flow/views.tcl
 CORNERS := slow typ fast
 MODES := func shift
 views: $(VIEWS)/backprojector.gds $(foreach corner,$(CORNERS),$(VIEWS)/backprojector_$(corner).lib $(VIEWS)/backprojector_$(corner).spef) \
   $(foreach mode,$(MODES),$(VIEWS)/backprojector_$(mode)_slow.sdc) check-views
 $(VIEWS)/backprojector.sdc: $(VIEW_INPUTS) flow/constraints/func.sdc flow/constraints/block.sdc
-	@mkdir -p $(VIEWS)
-	VIEW=design $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $(LOGS)/views_design.log 2>&1 \
-	  || (tail -20 $(LOGS)/views_design.log; exit 1)
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	VIEW=design $(VIEW_ENV) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl \
+	  > $(VIEW_LOGS)/views_design.log 2>&1 || (tail -20 $(VIEW_LOGS)/views_design.log; exit 1)
 $(VIEWS)/backprojector_%.lib: $(VIEWS)/backprojector.sdc
-	VIEW=$* $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $(LOGS)/views_$*.log 2>&1 \
-	  || (tail -20 $(LOGS)/views_$*.log; exit 1)
-$(VIEWS)/backprojector_%.spef: $(PARASITICS)/9_final_slow.spef
+	VIEW=$* $(VIEW_ENV) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl \
+	  > $(VIEW_LOGS)/views_$*.log 2>&1 || (tail -20 $(VIEW_LOGS)/views_$*.log; exit 1)
+$(VIEWS)/backprojector_%.spef: $(VIEW_SPEF)_slow.spef
 	@mkdir -p $(VIEWS)
-	cp $(PARASITICS)/9_final_$*.spef $@
-$(VIEWS)/backprojector.gds: $(FLOW)/9_final.gds
+	cp $(VIEW_SPEF)_$*.spef $@
+$(VIEWS)/backprojector.gds: $(VIEW_FINAL).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
 # The chip's constraints of each mode, naming ports alone, one file for each corner
-$(VIEWS)/backprojector_%_slow.sdc $(VIEWS)/backprojector_%_typ.sdc $(VIEWS)/backprojector_%_fast.sdc: $(FLOW)/9_final.odb \
-    $(PARASITICS)/9_final_slow.spef $(SETTINGS) flow/views_sdc.tcl flow/constraints/%.sdc flow/constraints/block.sdc
-	@mkdir -p $(VIEWS)
-	MODE=$* $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views_sdc.tcl > $(LOGS)/views_sdc_$*.log 2>&1 \
-	  || (tail -20 $(LOGS)/views_sdc_$*.log; exit 1)
+$(VIEWS)/backprojector_%_slow.sdc $(VIEWS)/backprojector_%_typ.sdc $(VIEWS)/backprojector_%_fast.sdc: $(VIEW_FINAL).odb \
+    $(VIEW_SPEF)_slow.spef $(SETTINGS) flow/views_sdc.tcl flow/constraints/%.sdc flow/constraints/block.sdc
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	MODE=$* $(VIEW_ENV) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views_sdc.tcl \
+	  > $(VIEW_LOGS)/views_sdc_$*.log 2>&1 || (tail -20 $(VIEW_LOGS)/views_sdc_$*.log; exit 1)
 
 # Read-back of the views as the chip uses them. Each check leaves its log in build/checks/views and
 # fails on a finding; check-views-selftest plants a fault in a copy of each view and must see it fail.
@@ -178,10 +184,10 @@ $(VIEW_CHECKS)/lef.pass: $(VIEWS)/backprojector.sdc $(VIEWS)/backprojector.gds $
 # prints it and passes it, and fails when it no longer differs.
 VIEW_TIMING_KNOWN := s_axis_tready:hold
 VIEW_TOLERANCE_NS := 0.1
-$(VIEW_CHECKS)/block_%.tsv: $(FLOW)/9_final.odb $(PARASITICS)/9_final_slow.spef $(SETTINGS) flow/constraints/func.sdc \
+$(VIEW_CHECKS)/block_%.tsv: $(VIEW_FINAL).odb $(VIEW_SPEF)_slow.spef $(SETTINGS) flow/constraints/func.sdc \
     flow/constraints/block.sdc scripts/views_port_timing.tcl
 	@mkdir -p $(VIEW_CHECKS)
-	CORNER=$* SOURCE=block OUTPUT=$@ ODB=$(FLOW)/9_final.odb SPEF=$(PARASITICS)/9_final_$*.spef SDC=flow/constraints/func.sdc \
+	CORNER=$* SOURCE=block OUTPUT=$@ ODB=$(VIEW_FINAL).odb SPEF=$(VIEW_SPEF)_$*.spef SDC=flow/constraints/func.sdc \
 	  THREADS=$(THREADS) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/views_port_timing.tcl \
 	  > $(VIEW_CHECKS)/block_$*.log 2>&1 || (tail -20 $(VIEW_CHECKS)/block_$*.log; exit 1)
 

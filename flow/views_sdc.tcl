@@ -2,7 +2,8 @@
 source flow/settings.tcl
 set_thread_count $::env(THREADS)
 set mode $::env(MODE)
-set views_dir build/views
+set checkpoint [expr {[info exists ::env(CHECKPOINT)] ? $::env(CHECKPOINT) : "9_final"}]
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
 file mkdir $views_dir/work
 
 set corners {slow typ fast}
@@ -13,9 +14,9 @@ define_corners {*}$corners
 foreach corner $corners {
   foreach lib $corner_libs($corner) { read_liberty -corner $corner $lib }
 }
-read_db $build_dir/9_final.odb
+read_db $build_dir/$checkpoint.odb
 foreach corner $corners {
-  read_spef -corner $corner $build_dir/parasitics/9_final_$corner.spef
+  read_spef -corner $corner $build_dir/parasitics/${checkpoint}_$corner.spef
 }
 set ::clock_tree_built 1
 read_sdc flow/constraints/$mode.sdc
