@@ -375,6 +375,7 @@ strap-drop-selftest:
 
 include model/murphi/model.mk
 include scripts/checks.mk
+include eco/fill.mk
 
 # Continuous integration: the tests, the flow through placement and its checks
 ci: test check-floorplan-selftest pins-selftest strap-drop-selftest place check-place check-floorplan signoff-early

@@ -1,0 +1,27 @@
+# Metal fill ECO on the release database
+
+.PHONY: fill fill-gds check-fill-time
+
+FILL_INPUTS := $(FLOW)/9_final.odb $(SETTINGS) eco/fill.tcl eco/fill_metal.json eco/fill_topmetal1.json
+$(STAMPS)/fill.sha256: $(FLOW)/9_final.odb
+$(STAMPS)/extract_10_fill.sha256: $(FLOW)/10_fill.odb
+INPUTS_fill = $(FILL_INPUTS)
+INPUTS_extract_10_fill = $(FLOW)/10_fill.odb $(SETTINGS) flow/extract.tcl
+
+# Fill stage, with its wall time and peak memory
+fill: $(FLOW)/10_fill.odb
+$(FLOW)/10_fill.odb: $(STAMPS)/fill.sha256
+	@mkdir -p $(LOGS) $(FLOW)/reports
+	/usr/bin/time -f "%e s %M kB" -o $(LOGS)/10_fill.time $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit \
+	  eco/fill.tcl > $(LOGS)/10_fill.log 2>&1 || (tail -20 $(LOGS)/10_fill.log; exit 1)
+	@cat $(LOGS)/10_fill.time
+
+fill-gds: $(FLOW)/10_fill.gds
+$(FLOW)/10_fill.gds: $(FLOW)/10_fill.odb flow/gds.py eco/gds.py
+	$(PYTHON_EXE) eco/gds.py $(FLOW)/10_fill.def $@ > $(LOGS)/10_gds.log 2>&1 || (tail -20 $(LOGS)/10_gds.log; exit 1)
+
+# The fill stage must end within 30 minutes
+FILL_MINUTES := 30
+check-fill-time: $(FLOW)/10_fill.odb
+	@awk -v limit=$(FILL_MINUTES) '{ printf "fill stage: %.0f s, peak %.1f GB\n", $$1, $$3 / 1048576; \
+	  if ($$1 > 60 * limit) { print "the fill stage took over " limit " minutes"; exit 1 } }' $(LOGS)/10_fill.time
