@@ -2,8 +2,9 @@
 
 .PHONY: fill fill-gds check-fill-time
 
-FILL_INPUTS := $(FLOW)/9_final.odb $(SETTINGS) eco/fill.tcl eco/fill_metal.json eco/fill_topmetal1.json
-$(STAMPS)/fill.sha256: $(FLOW)/9_final.odb
+FILL_INPUTS := $(FLOW)/9_final.odb $(PARASITICS)/9_final_slow.spef $(SETTINGS) flow/constraints/func.sdc \
+  flow/constraints/block.sdc eco/fill.tcl eco/fill_metal.json eco/fill_topmetal1.json
+$(STAMPS)/fill.sha256: $(FLOW)/9_final.odb $(PARASITICS)/9_final_slow.spef
 $(STAMPS)/extract_10_fill.sha256: $(FLOW)/10_fill.odb
 INPUTS_fill = $(FILL_INPUTS)
 INPUTS_extract_10_fill = $(FLOW)/10_fill.odb $(SETTINGS) flow/extract.tcl
