@@ -1,6 +1,6 @@
 # Metal fill ECO on the release database
 
-.PHONY: fill fill-gds check-fill-time
+.PHONY: fill fill-gds check-fill-time check-density check-density-selftest
 
 FILL_INPUTS := $(FLOW)/9_final.odb $(PARASITICS)/9_final_slow.spef $(SETTINGS) flow/constraints/func.sdc \
   flow/constraints/block.sdc eco/fill.tcl eco/fill_metal.json eco/fill_topmetal1.json
@@ -26,3 +26,26 @@ FILL_MINUTES := 30
 check-fill-time: $(FLOW)/10_fill.odb
 	@awk -v limit=$(FILL_MINUTES) '{ printf "fill stage: %.0f s, peak %.1f GB\n", $$1, $$3 / 1048576; \
 	  if ($$1 > 60 * limit) { print "the fill stage took over " limit " minutes"; exit 1 } }' $(LOGS)/10_fill.time
+
+# Density windows of the filled GDS by the kit's deck, with a table of every window that must agree with it
+DENSITY_CHECKS := build/checks/density
+DENSITY_THREADS ?= 2
+define check_density
+	@mkdir -p $(2)
+	$(PYTHON_EXE) eco/check_density.py $(1) --work $(2) --threads $(DENSITY_THREADS) > $(2).txt 2>&1; \
+	  status=$$?; cat $(2).txt; exit $$status
+endef
+check-density: $(FLOW)/10_fill.gds eco/check_density.py
+	$(call check_density,$(FLOW)/10_fill.gds,$(DENSITY_CHECKS)/fill)
+
+# The unfilled release GDS must fail, window by window
+check-density-selftest: $(FLOW)/9_final.gds eco/check_density.py
+	@! $(MAKE) --no-print-directory -s density-unfilled || { echo "check_density.py passed the unfilled GDS"; exit 1; }
+	@for fault in "M1Fil.h window (800.00, 400.00)" "M2Fil.h window (1200.00, 1471.36)" \
+	    "M3Fil.h window (800.00, 800.00)" "M4Fil.h window (0.00, 0.00)" "M5Fil.h window (2607.04, 1471.36)"; do \
+	  grep -qF "$$fault" $(DENSITY_CHECKS)/unfilled.txt || { echo "missed: $$fault"; exit 1; }; done
+	@echo "check_density.py rejected the unfilled GDS for its windows"
+
+.PHONY: density-unfilled
+density-unfilled:
+	$(call check_density,$(FLOW)/9_final.gds,$(DENSITY_CHECKS)/unfilled)
