@@ -1,6 +1,6 @@
 # Metal fill ECO on the release database
 
-.PHONY: fill fill-gds check-fill-time check-density check-density-selftest
+.PHONY: fill fill-gds check-fill-time check-density check-density-selftest fill-views check-fill-cover-selftest
 
 FILL_INPUTS := $(FLOW)/9_final.odb $(PARASITICS)/9_final_slow.spef $(SETTINGS) flow/constraints/func.sdc \
   flow/constraints/block.sdc eco/fill.tcl eco/fill_metal.json eco/fill_topmetal1.json
@@ -49,3 +49,20 @@ check-density-selftest: $(FLOW)/9_final.gds eco/check_density.py
 .PHONY: density-unfilled
 density-unfilled:
 	$(call check_density,$(FLOW)/9_final.gds,$(DENSITY_CHECKS)/unfilled)
+
+# Views of the filled block, by the release's rules, and the abstract held to every shape of the GDS
+FILL_VIEWS := build/views_fill
+FILL_VIEW_CHECKS := build/checks/views_fill
+fill-views: $(FLOW)/10_fill.gds $(PARASITICS)/10_fill_slow.spef
+	$(MAKE) --no-print-directory views VIEW_CHECKPOINT=10_fill VIEWS=$(FILL_VIEWS) VIEW_CHECKS=$(FILL_VIEW_CHECKS) \
+	  VIEW_LOGS=$(LOGS)/views_fill
+	$(PYTHON_EXE) eco/check_cover.py $(FILL_VIEWS)/backprojector.lef $(FILL_VIEWS)/backprojector.gds
+
+# The release's abstract, which leaves out the east strip, must fail on the filled GDS
+check-fill-cover-selftest: $(FILL_VIEWS)/backprojector.gds $(VIEWS)/backprojector.lef
+	@$(PYTHON_EXE) eco/check_cover.py $(VIEWS)/backprojector.lef $(FILL_VIEWS)/backprojector.gds \
+	  > $(FILL_VIEW_CHECKS)/cover_selftest.txt 2>&1; status=$$?; cat $(FILL_VIEW_CHECKS)/cover_selftest.txt; \
+	if [ $$status -eq 0 ]; then echo "check_cover.py passed the release abstract"; exit 1; fi; \
+	grep -qE "^COVER CHECK FAILED: Metal2: [0-9]+ shapes outside the obstruction" $(FILL_VIEW_CHECKS)/cover_selftest.txt \
+	  || { echo "missed: Metal2 fill in the east strip"; exit 1; }; \
+	echo "check_cover.py rejected the release abstract on the filled GDS"
