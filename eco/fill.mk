@@ -66,3 +66,27 @@ check-fill-cover-selftest: $(FILL_VIEWS)/backprojector.gds $(VIEWS)/backprojecto
 	grep -qE "^COVER CHECK FAILED: Metal2: [0-9]+ shapes outside the obstruction" $(FILL_VIEW_CHECKS)/cover_selftest.txt \
 	  || { echo "missed: Metal2 fill in the east strip"; exit 1; }; \
 	echo "check_cover.py rejected the release abstract on the filled GDS"
+
+# The fill's effect on timing, bounded with the fill as grounded metal, since the extraction leaves fill out
+FILL_TIMING := build/checks/fill_timing
+$(STAMPS)/extract_10_fill_grounded.sha256: $(FLOW)/10_fill_grounded.odb
+INPUTS_extract_10_fill_grounded = $(FLOW)/10_fill_grounded.odb $(SETTINGS) flow/extract.tcl
+$(FLOW)/10_fill_grounded.odb: $(FLOW)/10_fill.odb eco/fill_grounded.tcl
+	$(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit eco/fill_grounded.tcl > $(LOGS)/10_fill_grounded.log 2>&1 \
+	  || (tail -20 $(LOGS)/10_fill_grounded.log; exit 1)
+
+.PHONY: fill-timing
+fill-timing: $(PARASITICS)/10_fill_slow.spef $(PARASITICS)/10_fill_grounded_slow.spef eco/fill_timing.tcl
+	@mkdir -p $(FILL_TIMING)
+	@for corner in slow fast; do for mode in func shift; do for parasitics in 10_fill 10_fill_grounded; do \
+	  run=$(FILL_TIMING)/$${parasitics}_$${mode}_$$corner; \
+	  CORNER=$$corner MODE=$$mode SPEF=$(PARASITICS)/$${parasitics}_$$corner.spef OUTPUT=$$run.txt THREADS=$(THREADS) \
+	    $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit eco/fill_timing.tcl > $$run.log 2>&1 \
+	    || { tail -20 $$run.log; exit 1; }; \
+	done; done; done
+	@echo "mode corner  worst setup and TNS, worst hold and TNS (ns): extracted, then with the fill grounded"
+	@for corner in slow fast; do for mode in func shift; do \
+	  paste -d ' ' $(FILL_TIMING)/10_fill_$${mode}_$$corner.txt $(FILL_TIMING)/10_fill_grounded_$${mode}_$$corner.txt \
+	    | awk '{ printf "%-5s %-5s setup %7.3f %8.3f -> %7.3f %8.3f   hold %7.3f %8.3f -> %7.3f %8.3f\n", \
+	      $$1, $$2, $$4, $$5, $$12, $$13, $$7, $$8, $$15, $$16 }'; \
+	done; done
