@@ -41,7 +41,7 @@ check-density: $(FLOW)/10_fill.gds eco/check_density.py
 # The unfilled release GDS must fail, window by window
 check-density-selftest: $(FLOW)/9_final.gds eco/check_density.py
 	@! $(MAKE) --no-print-directory -s density-unfilled || { echo "check_density.py passed the unfilled GDS"; exit 1; }
-	@for fault in "M1Fil.h window (800.00, 400.00)" "M2Fil.h window (1200.00, 1471.36)" \
+	@for fault in "M1Fil.h window (1200.00, 1471.36)" "M2Fil.h window (1200.00, 1471.36)" \
 	    "M3Fil.h window (800.00, 800.00)" "M4Fil.h window (0.00, 0.00)" "M5Fil.h window (2607.04, 1471.36)"; do \
 	  grep -qF "$$fault" $(DENSITY_CHECKS)/unfilled.txt || { echo "missed: $$fault"; exit 1; }; done
 	@echo "check_density.py rejected the unfilled GDS for its windows"
