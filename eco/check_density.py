@@ -44,11 +44,14 @@ def windows(box):
 
 def run_deck(gds, top, work, threads):
     work.mkdir(parents=True, exist_ok=True)
+    stem = f"{Path(gds).stem}_{top}_density"
+    # A report left by an earlier run would pass for this one's if the deck stopped early.
+    for stale in (work / f"{stem}.lyrdb", work / f"{stem}.log"):
+        stale.unlink(missing_ok=True)
     command = [sys.executable, str(DECK), f"--path={gds}", f"--topcell={top}", "--density_only",
                f"--density_thr={threads}", f"--run_dir={work}"]
     with open(work / "run_drc.log", "w") as log:
         subprocess.run(command, stdout=log, stderr=subprocess.STDOUT, check=False)
-    stem = f"{Path(gds).stem}_{top}_density"
     return work / f"{stem}.lyrdb", work / f"{stem}.log"
 
 

@@ -11,12 +11,15 @@ synth = "build/flow/1_synth.v"
 odb = "build/flow/10_fill.odb"
 gds = "build/flow/10_fill.gds"
 
-# The fill adds shapes to the release database and changes nothing else.
+# The fill adds shapes to the release database and changes nothing else. Every wire and via layer is held to
+# the release, and fill is the one change allowed, on Metal1 to Metal5 and TopMetal1.
 [frozen]
 start = "build/flow/9_final.odb"
 keep = ["ports", "netlist", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1"]
-reason = "metal fill on Metal1 to Metal5 and TopMetal1, placed by eco/fill.tcl"
+layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1",
+  "TopVia2", "TopMetal2"]
+except = ["fill"]
+reason = "eco/fill.tcl adds metal fill on Metal1 to Metal5 and TopMetal1 and nothing else"
 
 # The kit's global density rules count over the whole chip, so they are the chip's. The windowed rules are
 # checked by make check-density.
