@@ -283,46 +283,50 @@ its sign-off figure is below that of VDD.
 Fill and density
 ----------------
 
-The block is delivered without fill, and the chip fills it. Every free site of the core holds a filler cell
-without room for active fill, and the block has no metal or active fill shapes. The chip's fill step must
-cover the block's free area on every layer, with the usual spacing to the block's shapes, and the density rules
-must be checked on the chip.
+The block is delivered filled on Metal1 to Metal5 and TopMetal1, so that every 800 x 800 um density window
+over it meets the kit's window rules (MnFil.h and MnFil.k, 25% to 75%) without fill from the chip. The fill
+is a metal-only ECO on the release database (``runs/fill_eco.rst``). It lies in the database as fill objects
+and in the GDS's top cell on the kit's fill datatype (22) of each layer, and it floats. The block draws
+nothing on TopMetal2, and its base layers (Activ, GatPoly and below) are those of the unfilled release.
 
-We tried the kit's own filler on a copy of run 7's GDS (``runs/fill.rst``). It fills only inside a seal ring,
-so it ran with a temporary frame around the die, and took 42 minutes and 23 GB on one thread. The kit's
-density deck gave the figures below over the die. The global rules count over the whole chip, so the chip can
-make up the block's shortfall in its own area. The windowed rules (800 x 800 um windows at a 400 um step)
-cannot be made up elsewhere.
+The chip's filler must leave the block's outline alone on Metal1 to Metal5 and TopMetal1, for example with a
+Metal(n):nofill and a TopMetal1:nofill shape over the block in the chip's GDS. More fill inside the block
+would break no rule, but the block's timing was judged with this fill and no more. The abstract obstructs the
+whole die on every layer up to TopMetal1, the strip along the east edge included, because fill reaches to
+1.5 um of the edge on Metal1 to Metal5 and 3 um on TopMetal1. Those margins already hold the kit's fill spaces
+(MnFil.b, MnFil.c and TM1Fil.c) to anything that the chip draws up to the block's edge.
 
-========== ========== =========== ============= ==============================================
-Layer      No fill    Kit fill    Global rule   Windows under 25%, of 40 (lowest), after fill
-========== ========== =========== ============= ==============================================
-Activ      32.5%      34.3%       35% to 55%    none
-GatPoly    25.2%      26.2%       at least 15%  no window rule
-Metal1     23.5%      25.5%       35% to 60%    18 (14.2%)
-Metal2     15.1%      28.5%       35% to 60%    15 (11.6%)
-Metal3     18.3%      29.2%       35% to 60%    14 (14.3%)
-Metal4     15.1%      31.6%       35% to 60%    13 (13.1%)
-Metal5     13.3%      30.3%       35% to 60%    8 (19.2%)
-TopMetal1  10.4%      38.9%       25% to 70%    no window rule
-TopMetal2  0%         0%          25% to 70%    the chip's layer
-========== ========== =========== ============= ==============================================
+The table gives each layer's density over the block's die (7,738,614 um2) for the chip's global sums, from the
+kit's density deck on the filled GDS (``make check-density``), beside the kit's global limits and the range
+over the 40 windows.
 
-We leave the fill to the chip for three reasons. First, the kit's filler is built to run on the sealed chip,
-where it fills the block's area from the same shapes. Second, with the kit's fill the block still fails six
-global rules and 25 of its 40 windows, so filling it would not remove the chip's density check. Third, a
-filled block needs a new abstract (the fill reaches into the strip between the obstruction and the east edge),
-a new extraction and a repeat of the whole sign-off, all for fill that the chip would have to check again.
+========== ========== ============== ================ ===========================================
+Layer      Unfilled   Filled block   Global rule      Windows (40), lowest to highest
+========== ========== ============== ================ ===========================================
+Activ      32.5%      32.5%          35% to 55%       no AFil.g2 or AFil.g3 marker
+GatPoly    25.2%      25.2%          at least 15%     no window rule
+Metal1     23.5%      37.1%          35% to 60%       36.5% to 37.6%
+Metal2     15.1%      38.1%          35% to 60%       27.6% to 46.8%
+Metal3     18.3%      39.4%          35% to 60%       29.7% to 45.8%
+Metal4     15.1%      42.1%          35% to 60%       32.2% to 47.6%
+Metal5     13.3%      43.8%          35% to 60%       36.0% to 48.1%
+TopMetal1  10.4%      44.5%          25% to 70%       no window rule
+TopMetal2  0%         0%             25% to 70%       the chip's layer
+========== ========== ============== ================ ===========================================
 
-The chip must note two consequences. The failing windows lie over the logic between the two SRAM columns
-(x = 400 to 2,800 um), where the kit's metal fill with its batch distances covers little of the free room. At
-the smallest distance that the kit's metal filler allows (0.42 um), five windows still fail, on Metal3 (lowest
-21.5%) and Metal2 (lowest 21.7%), while Metal2 to Metal5 pass globally (``runs/fill.rst``). The chip's fill over
-the block therefore needs a finer pattern than the kit's on those two layers, or those windows stay under 25%.
-Activ fill cannot enter the standard-cell rows at all (the NWell spacing leaves no room for a fill square), so
-if the chip cannot reach 35% Activ in its own area, the block's filler cells would have to become decap cells,
-which would raise its Activ to about 37% (an estimate from cell areas, not built). The block's timing figures
-are without fill, so the chip must time the block with its fill in place.
+The block alone meets every global metal rule, so the chip's own area needs to meet them only for itself. Two
+rules stay with the chip. The global Activ minimum (AFil.g, 35%) is not met by the block's 32.5%, because
+Activ fill cannot enter the standard-cell rows (the NWell spacing leaves no room for a fill square), and the
+base layers were left as released. The chip's area must make up the difference in the chip's sum, or the
+block's filler cells would have to become decap cells in a later release, which would raise its Activ to about
+37% (an estimate from cell areas, not built, ``runs/fill.rst``). TopMetal2 is the chip's layer, and the
+block contributes nothing to its density (TM2.c).
+
+The fill's capacitance is not in the block's parasitics or timing models, because the extraction leaves
+floating fill out. Timing the block with its fill as grounded metal, an upper bound, moved the worst setup slack by
+at most 0.10 ns in the functional mode and the worst hold slack by at most 0.05 ns, and the block still meets
+timing within that bound (``runs/fill_eco.rst``). The chip should keep that margin in mind where it times the
+block's ports close to their budgets.
 
 What was not checked
 --------------------
@@ -347,5 +351,6 @@ rest on assumptions that the chip should know about.
 - The search for clock-domain crossings covered the functional mode only, and checked their structure.
 - Sign-off does not read the timing models. ``make views`` compares them with the block's own port timing
   (``runs/views_readback.rst``), with the two limits given under Views.
-- The 0.1 ns skew between the clock pins, the density, the fill's effect on timing and the antenna ratios of
-  nets that cross the block edge can only be checked on the chip.
+- The 0.1 ns skew between the clock pins and the antenna ratios of nets that cross the block edge can only be
+  checked on the chip. The floating fill's effect on timing was bounded with the fill grounded, and not
+  extracted.
