@@ -80,8 +80,9 @@ foreach fill [$block getFills] {
 }
 
 # SRAM keep-out
-# The SRAMs obstruct Metal1 to Metal4. density_fill keeps MnFil.c from their obstruction shapes, so a fill
-# shape within that distance of an SRAM outline means the obstructions were not read.
+# No fill may lie within MnFil.c of an SRAM on the layers that it obstructs (Metal1 to Metal4). density_fill
+# keeps its distance from the obstruction shapes, and this stops the ECO wherever that left a gap, as between
+# the SRAM's Metal4 stripes.
 set spacing [expr {round(0.42 * $dbu)}]
 set srams {}
 foreach inst [$block getInsts] {
