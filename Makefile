@@ -384,8 +384,8 @@ ci: test check-floorplan-selftest pins-selftest strap-drop-selftest place check-
 signoff-early: $(FLOW)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.odb --out $(SIGNOFF_OUT)/early
 
-# Own checks on the final netlist, trees and views, the whole sign-off run on the final database, and the
-# strap-drop estimate from its power. Every part
+# Own checks on the final netlist, trees and views, the whole sign-off run on the final database, the
+# strap-drop estimate from its power, and then the same for the fill ECO. Every part
 # runs even when an earlier one fails. RECORD=--record renews runs/signoff.csv.
 FINAL_CHECKS := CHECK_ODB=$(FLOW)/9_final.odb CHECK_SPEF=$(PARASITICS)/9_final_CORNER.spef
 signoff: views
@@ -393,6 +393,7 @@ signoff: views
 	$(MAKE) --no-print-directory -k check-scan check-reset-x measure check-views-selftest $(FINAL_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(RECORD) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory strap-drop || status=1; \
+	$(MAKE) --no-print-directory signoff-fill || status=1; \
 	exit $$status
 
 clean:

@@ -24,7 +24,7 @@ $(FLOW)/10_fill.gds: $(FLOW)/10_fill.odb flow/gds.py eco/gds.py
 # The fill stage must end within 30 minutes
 FILL_MINUTES := 30
 check-fill-time: $(FLOW)/10_fill.odb
-	@awk -v limit=$(FILL_MINUTES) '{ printf "fill stage: %.0f s, peak %.1f GB\n", $$1, $$3 / 1048576; \
+	@awk -v limit=$(FILL_MINUTES) '{ printf "fill stage: %.0f s, peak %.2f GB\n", $$1, $$3 / 1e6; \
 	  if ($$1 > 60 * limit) { print "the fill stage took over " limit " minutes"; exit 1 } }' $(LOGS)/10_fill.time
 
 # Density windows of the filled GDS by the kit's deck, with a table of every window that must agree with it
@@ -90,3 +90,16 @@ fill-timing: $(PARASITICS)/10_fill_slow.spef $(PARASITICS)/10_fill_grounded_slow
 	    | awk '{ printf "%-5s %-5s setup %7.3f %8.3f -> %7.3f %8.3f   hold %7.3f %8.3f -> %7.3f %8.3f\n", \
 	      $$1, $$2, $$4, $$5, $$12, $$13, $$7, $$8, $$15, $$16 }'; \
 	done; done
+
+# Sign-off of the ECO: its own targets, the own checks on the filled database and the whole sign-off run of
+# its configuration. Every part runs even when an earlier one fails.
+FILL_CONFIG := signoff/backprojector_fill.toml
+.PHONY: signoff-fill
+signoff-fill: fill-views
+	@status=0; \
+	$(MAKE) --no-print-directory -k check-fill-time check-density check-density-selftest check-fill-cover-selftest \
+	  fill-timing || status=1; \
+	$(MAKE) --no-print-directory -k check-scan check-reset-x measure CHECKS=build/checks/fill \
+	  CHECK_ODB=$(FLOW)/10_fill.odb CHECK_SPEF=$(PARASITICS)/10_fill_CORNER.spef || status=1; \
+	signoff run $(FILL_CONFIG) $(RECORD) --out $(SIGNOFF_OUT)/fill || status=1; \
+	exit $$status
