@@ -88,7 +88,8 @@ Fill stage
 ``10_fill.def``. ``/usr/bin/time`` gave 212.4 s and a peak of 3.46 GB (``build/flow/logs/10_fill.time``, read
 by ``make check-fill-time`` against the 30 minutes). ``density_fill`` runs on one thread, so the stage takes
 about the same time at the flow's eight threads; the first version without the keep-out took 146.8 s and
-2.73 GB at four threads. The stage's report, ``build/flow/reports/10_fill.txt``:
+2.73 GB at four threads. After a change of a comment in ``eco/fill.tcl`` the stage ran again (02:58 to 03:01,
+151.2 s, 3.46 GB) and wrote a database and DEF of the same bytes (``md5sum``). The stage's report, ``build/flow/reports/10_fill.txt``:
 
 ========== ========= ============ ============
 Layer      Shapes    Fill um2     Share of die
@@ -250,26 +251,29 @@ Metal1 to TopMetal2 to the release, and allows fill as the one change (``except 
 sign-off run and no sign-off DRC were started. Parts of sign-off ran with ``--only``, each with its own
 ``--out`` under ``build/signoff``:
 
-================================= ========================================= ============== ================
-Command (``--only``)              Verdict and the command's lines           Time           Peak memory
-================================= ========================================= ============== ================
-frozen, routing, antenna          antenna 1 of 1, routing 6 of 6 passed;    555 s          6.0 GB
-(``fill_layout``)                 frozen failed on ``layer/Metal1: 1
-                                  changes: fill`` and the like, since
-                                  ``layers`` then named the filled layers
-                                  without the fill exception
-frozen, slack (``fill_timing``)   frozen 22 of 22, slack 39 of 39 passed    346 s          2.9 GB
-placement, grid, macros           3 of 3, 7 of 7 and 7 of 7 passed          140 s          1.2 GB
-(``fill_grid``)
-corners, parasitics, clocks,      every item passed (12, 3, 16, 19, 21,     745 s          1.9 GB
-electrical, sdc, constrained,     19 and 3)
-exceptions (``fill_timing_group``)
-LVS_ROW
-POWER_ROW
-================================= ========================================= ============== ================
+================== ================================= ======================================== ======= ========
+``--out``          ``--only``                        Result                                   Time    Peak
+================== ================================= ======================================== ======= ========
+fill_layout        frozen, routing, antenna          antenna 1 of 1 and routing 6 of 6        555 s   6.0 GB
+                                                     passed; frozen failed with ``layer/
+                                                     Metal1: 1 changes: fill`` and the like,
+                                                     while the table named the filled layers
+                                                     without the fill exception
+fill_timing        frozen, slack                     frozen 22 of 22 and slack 39 of 39       346 s   2.9 GB
+                                                     passed
+fill_grid          placement, grid, macros           3 of 3, 7 of 7 and 7 of 7 passed         140 s   1.2 GB
+fill_timing_group  corners, parasitics, clocks,      every item passed (12, 3, 16, 19, 21,    745 s   1.9 GB
+                   electrical, sdc, constrained,     19 and 3)
+                   exceptions
+fill_lvs           lvs                               10 of 10 passed                          1,032 s 8.0 GB
+fill_power         power, ir                         4 of 4 and 2 of 2 passed, 127.43 mW and  529 s   3.2 GB
+                                                     0.066% drop, as in the release
+================== ================================= ======================================== ======= ========
 
 The routing check traces all wires, vias, pins and fill, so it also found no short between a fill shape and a
-net or an SRAM's obstruction. The slack check's figures equal the release's, because its extraction leaves the
+net or an SRAM's obstruction. The layout that sign-off's LVS gave Magic (``lvs/extracted.gds``) holds no
+shape on a fill datatype, so LVS compared the block without its fill, and the routing check is what shows
+that the fill touches no net. The slack check's figures equal the release's, because its extraction leaves the
 fill out as well: setup +0.508 ns and hold +0.067 ns at the worst corners, the worst setup path
 ``g_bank[7].u_bank.hold`` to ``u_crossbar.xbar_payload[55]``.
 
@@ -286,17 +290,22 @@ Own checks of the ECO
 ==================================== ============================================================ =========
 Target                               Result                                                       Time
 ==================================== ============================================================ =========
-``make check-fill-time``             212 s and 3.5 GB, within the 30 minutes                      1 s
+``make check-fill-time``             ``fill stage: 151 s``, within the 30 minutes (03:01)         1 s
 ``make check-density``               passed (above)                                               18 min
-``make density-unfilled``            failed on 149 windows, as it must                            30 min
-``make fill-views``                  every view rebuilt; the LEF, Liberty and SDC read-back       10 min
-                                     passed as for the release, and ``check_cover.py`` found
-                                     every metal shape of the GDS under the abstract's
-                                     obstructions (0, 0 to 3,407.04, 2,271.36 um on each layer)
+``make check-density-selftest``      the unfilled GDS failed on 149 windows, each of the five     28 min
+                                     expected lines among them (02:56 to 03:24)
+``make fill-views``                  every view rebuilt and read back as for the release, and     24 min
+                                     ``check_cover.py`` found every metal shape of the GDS under
+                                     the abstract's obstructions (0, 0 to 3,407.04, 2,271.36 um
+                                     on each layer); last run 03:01 to 03:25, beside other jobs
 ``make check-fill-cover-selftest``   the release's abstract failed on the filled GDS, with 1,003  325 s
                                      to 2,250 shapes a layer in x = 3,393.3 to 3,405.5 um
 ``make fill-timing``                 the table under Fill and timing                              8 min
 ==================================== ============================================================ =========
+
+The SRAM keep-out of ``eco/fill.tcl`` was seen to fail once: with one 1 x 1 um Metal4 fill shape planted in
+the middle of an SRAM of the release database and the script's keep-out lines run on it, it stopped with
+``1 fill shapes lie within 0.42 um of an SRAM on its obstructed layers``.
 
 The Liberty read-back kept the release's one known difference, the hold of ``s_axis_tready`` (1.658 ns better
 in the model at slow, 0.993 ns at typ, 0.623 ns at fast), and the abstract has the release's 345 signal pins
@@ -312,8 +321,8 @@ What was not run
 - Sign-off's ``drc`` on the filled GDS, with the main and the extra rules, and the one run of it with
   ``decks.density`` on. The extra rules did not finish on the kit filler's layout in ``runs/fill.rst`` (18 GB,
   80 minutes), so this run needs a machine with the heavy allowance and may need the extra deck in tiles.
-- ``make check-density-selftest`` as a whole. Its inner run (``make density-unfilled``) failed as it must,
-  and the five expected window lines were checked by hand against that run's output.
 - The floating fill's own effect on timing. Only the grounded bound was computed, and no tool at hand extracts
   floating fill.
-- The ``record`` rows of the ECO's configuration in ``runs/signoff.csv``, which a recording run must write.
+- The ``record`` rows of the ECO's configuration in ``runs/signoff.csv``, which a recording run must write,
+  and ``make signoff-fill``, which runs the ECO's targets, the own checks on the filled database and the whole
+  sign-off run of its configuration, and which ``make signoff`` now calls last.
