@@ -119,8 +119,14 @@ $(FLOW)/9_final.gds: $(FLOW)/9_final.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(FLOW)/9_final.def $@ > $(LOGS)/9_gds.log 2>&1 || (tail -20 $(LOGS)/9_gds.log; exit 1)
 
 # Hand-off views
+# VIEW_CHECKPOINT names the database, VIEWS and VIEW_CHECKS the folders of its views and checks.
+VIEW_CHECKPOINT := 9_final
 VIEWS := build/views
-VIEW_INPUTS := $(FLOW)/9_final.odb $(PARASITICS)/9_final_slow.spef $(SETTINGS)
+VIEW_LOGS := $(LOGS)
+VIEW_FINAL := $(FLOW)/$(VIEW_CHECKPOINT)
+VIEW_SPEF := $(PARASITICS)/$(VIEW_CHECKPOINT)
+VIEW_ENV := CHECKPOINT=$(VIEW_CHECKPOINT) VIEWS_DIR=$(VIEWS)
+VIEW_INPUTS := $(VIEW_FINAL).odb $(VIEW_SPEF)_slow.spef $(SETTINGS)
 CORNERS := slow typ fast
 MODES := func shift
 MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(foreach side,late early,\
@@ -128,13 +134,13 @@ MODELS := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(foreach side,lat
 views: $(VIEWS)/backprojector.gds $(foreach corner,$(CORNERS),$(VIEWS)/backprojector_$(corner).spef) $(MODELS) \
   $(foreach mode,$(MODES),$(VIEWS)/backprojector_$(mode)_slow.sdc) check-views
 $(VIEWS)/backprojector.sdc: $(VIEW_INPUTS) flow/views.tcl flow/constraints/func.sdc flow/constraints/block.sdc
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	$(VIEW_ENV) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $(VIEW_LOGS)/views_design.log 2>&1 \
+	  || (tail -20 $(VIEW_LOGS)/views_design.log; exit 1)
+$(VIEWS)/backprojector_%.spef: $(VIEW_SPEF)_slow.spef
 	@mkdir -p $(VIEWS)
-	$(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views.tcl > $(LOGS)/views_design.log 2>&1 \
-	  || (tail -20 $(LOGS)/views_design.log; exit 1)
-$(VIEWS)/backprojector_%.spef: $(PARASITICS)/9_final_slow.spef
-	@mkdir -p $(VIEWS)
-	cp $(PARASITICS)/9_final_$*.spef $@
-$(VIEWS)/backprojector.gds: $(FLOW)/9_final.gds
+	cp $(VIEW_SPEF)_$*.spef $@
+$(VIEWS)/backprojector.gds: $(VIEW_FINAL).gds
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
@@ -147,12 +153,12 @@ mode_of = $(word 1,$(subst _, ,$(1)))
 corner_of = $(word 2,$(subst _, ,$(1)))
 $(VIEW_WORK)/arcs_%.tsv: $(VIEW_INPUTS) flow/views_model.tcl flow/constraints/func.sdc flow/constraints/shift.sdc \
     flow/constraints/block.sdc
-	@mkdir -p $(VIEW_WORK) $(LOGS)
-	MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit \
-	  flow/views_model.tcl > $(LOGS)/views_arcs_$*.log 2>&1 || (tail -20 $(LOGS)/views_arcs_$*.log; exit 1)
+	@mkdir -p $(VIEW_WORK) $(VIEW_LOGS)
+	MODE=$(call mode_of,$*) CORNER=$(call corner_of,$*) $(VIEW_ENV) $(OPENROAD) -no_splash -no_init -threads $(THREADS) \
+	  -exit flow/views_model.tcl > $(VIEW_LOGS)/views_arcs_$*.log 2>&1 || (tail -20 $(VIEW_LOGS)/views_arcs_$*.log; exit 1)
 $(VIEW_WORK)/drive_%.tsv: $(VIEW_WORK)/arcs_%.tsv scripts/views_drive.tcl
 	CORNER=$(call corner_of,$*) ARCS=$< OUTPUT=$@ $(STA) -no_splash -exit scripts/views_drive.tcl \
-	  > $(LOGS)/views_drive_$*.log 2>&1 || (tail -20 $(LOGS)/views_drive_$*.log; exit 1)
+	  > $(VIEW_LOGS)/views_drive_$*.log 2>&1 || (tail -20 $(VIEW_LOGS)/views_drive_$*.log; exit 1)
 $(VIEWS)/backprojector_%_late.lib $(VIEWS)/backprojector_%_early.lib: $(VIEW_WORK)/arcs_%.tsv $(VIEW_WORK)/drive_%.tsv \
     scripts/views_liberty.py
 	for side in late early; do \
@@ -163,11 +169,11 @@ $(VIEWS)/backprojector_%_late.lib $(VIEWS)/backprojector_%_early.lib: $(VIEW_WOR
   $(VIEW_WORK)/drive_$(mode)_$(corner).tsv))
 
 # The chip's constraints of each mode, naming ports alone, one file for each corner
-$(VIEWS)/backprojector_%_slow.sdc $(VIEWS)/backprojector_%_typ.sdc $(VIEWS)/backprojector_%_fast.sdc: $(FLOW)/9_final.odb \
-    $(PARASITICS)/9_final_slow.spef $(SETTINGS) flow/views_sdc.tcl flow/constraints/%.sdc flow/constraints/block.sdc
-	@mkdir -p $(VIEWS)
-	MODE=$* $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views_sdc.tcl > $(LOGS)/views_sdc_$*.log 2>&1 \
-	  || (tail -20 $(LOGS)/views_sdc_$*.log; exit 1)
+$(VIEWS)/backprojector_%_slow.sdc $(VIEWS)/backprojector_%_typ.sdc $(VIEWS)/backprojector_%_fast.sdc: $(VIEW_FINAL).odb \
+    $(VIEW_SPEF)_slow.spef $(SETTINGS) flow/views_sdc.tcl flow/constraints/%.sdc flow/constraints/block.sdc
+	@mkdir -p $(VIEWS) $(VIEW_LOGS)
+	MODE=$* $(VIEW_ENV) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit flow/views_sdc.tcl \
+	  > $(VIEW_LOGS)/views_sdc_$*.log 2>&1 || (tail -20 $(VIEW_LOGS)/views_sdc_$*.log; exit 1)
 
 # Arrivals from the two test pins, which both signed-off modes hold constant (doc/integration.rst, Scan)
 .PHONY: static-inputs
@@ -208,11 +214,11 @@ $(VIEW_CHECKS)/lef.pass: $(VIEWS)/backprojector.sdc $(VIEWS)/backprojector.gds $
 # runs/views_readback.rst, and worse by no more than 0.1 ns.
 VIEW_BETTER_NS := 0.01
 VIEW_WORSE_NS := 0.1
-$(VIEW_CHECKS)/block_%.tsv: $(FLOW)/9_final.odb $(PARASITICS)/9_final_slow.spef $(SETTINGS) flow/constraints/func.sdc \
+$(VIEW_CHECKS)/block_%.tsv: $(VIEW_FINAL).odb $(VIEW_SPEF)_slow.spef $(SETTINGS) flow/constraints/func.sdc \
     flow/constraints/shift.sdc flow/constraints/block.sdc scripts/views_port_timing.tcl
 	@mkdir -p $(VIEW_CHECKS)
-	CORNER=$(call corner_of,$*) SOURCE=block OUTPUT=$@ ODB=$(FLOW)/9_final.odb \
-	  SPEF=$(PARASITICS)/9_final_$(call corner_of,$*).spef SDC=flow/constraints/$(call mode_of,$*).sdc \
+	CORNER=$(call corner_of,$*) SOURCE=block OUTPUT=$@ ODB=$(VIEW_FINAL).odb \
+	  SPEF=$(VIEW_SPEF)_$(call corner_of,$*).spef SDC=flow/constraints/$(call mode_of,$*).sdc \
 	  THREADS=$(THREADS) $(OPENROAD) -no_splash -no_init -threads $(THREADS) -exit scripts/views_port_timing.tcl \
 	  > $(VIEW_CHECKS)/block_$*.log 2>&1 || (tail -20 $(VIEW_CHECKS)/block_$*.log; exit 1)
 
@@ -460,6 +466,7 @@ strap-drop-selftest:
 
 include model/murphi/model.mk
 include scripts/checks.mk
+include eco/fill.mk
 
 # Continuous integration: the tests, the flow through placement and its checks
 ci: test check-floorplan-selftest pins-selftest strap-drop-selftest place check-place check-floorplan signoff-early
@@ -468,8 +475,8 @@ ci: test check-floorplan-selftest pins-selftest strap-drop-selftest place check-
 signoff-early: $(FLOW)/4_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/4_place.odb --out $(SIGNOFF_OUT)/early
 
-# Own checks on the final netlist, trees and views, the whole sign-off run on the final database, and the
-# strap-drop estimate from its power. Every part
+# Own checks on the final netlist, trees and views, the whole sign-off run on the final database, the
+# strap-drop estimate from its power, and then the same for the fill ECO. Every part
 # runs even when an earlier one fails. RECORD=--record renews runs/signoff.csv.
 FINAL_CHECKS := CHECK_ODB=$(FLOW)/9_final.odb CHECK_SPEF=$(PARASITICS)/9_final_CORNER.spef
 signoff: views
@@ -477,6 +484,7 @@ signoff: views
 	$(MAKE) --no-print-directory -k check-scan check-reset-x measure check-views-selftest static-inputs $(FINAL_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(RECORD) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory strap-drop || status=1; \
+	$(MAKE) --no-print-directory signoff-fill || status=1; \
 	exit $$status
 
 clean:

@@ -5,7 +5,8 @@ source flow/settings.tcl
 set_thread_count $::env(THREADS)
 set mode $::env(MODE)
 set corner $::env(CORNER)
-set views_dir build/views
+set checkpoint [expr {[info exists ::env(CHECKPOINT)] ? $::env(CHECKPOINT) : "9_final"}]
+set views_dir [expr {[info exists ::env(VIEWS_DIR)] ? $::env(VIEWS_DIR) : "build/views"}]
 set work_dir $views_dir/work
 file mkdir $work_dir
 
@@ -14,8 +15,8 @@ set corner_libs(typ) [list \
   $sram_dir/lib/${sram_cell}_typ_1p20V_25C.lib]
 define_corners $corner
 foreach lib $corner_libs($corner) { read_liberty -corner $corner $lib }
-read_db $build_dir/9_final.odb
-read_spef $build_dir/parasitics/9_final_$corner.spef
+read_db $build_dir/$checkpoint.odb
+read_spef $build_dir/parasitics/${checkpoint}_$corner.spef
 set ::clock_tree_built 1
 read_sdc flow/constraints/$mode.sdc
 
