@@ -7,10 +7,10 @@ pins are the TopMetal1 straps over the whole die. Signals use Metal1 to Metal5 i
 TopMetal2 is left to the chip. This note lists what the chip must provide and check around the block. Port
 functions are in the interface specification, and the reasons behind the numbers are in the plan.
 
-The views described here are those of release 1.0, run 8: ``make signoff`` in a clean checkout of commit 80a07ca
-on 2026-12-20. Run 8's final database, GDS, abstract, netlist, timing models and parasitics are those of run 7
-(commit 8c18c87) byte for byte, apart from the dates in their headers, so the figures below that were measured
-on run 7's files hold for run 8, and each says which run it comes from.
+The views described here are those of release 1.1, run 9: ``make signoff`` in a clean checkout of commit dab9f58
+on 2026-12-21. Its final database, GDS, abstract, netlist, parasitics and constraint files are those of runs 7
+and 8 byte for byte, apart from the dates in their headers, so the figures below that were measured on run 7's
+files hold for run 9, and each says which run it comes from. Release 1.1 changed only the timing models.
 
 Views
 -----
@@ -282,7 +282,7 @@ Metal5 and      ring        5.0        n/a          around the core, 4.5 um outs
 TopMetal1
 =============== =========== ========== ============ ==================================================
 
-The power below is the sign-off figure of runs 7 and 8 for the sustained workload of the testbench (``test=workload``),
+The power below is the sign-off figure of runs 7 to 9 for the sustained workload of the testbench (``test=workload``),
 which runs the engine at its full line rate with the slice stream always ready. It was computed at the typical
 corner in the functional mode, over 1,012.8 us of the workload (129.1 uJ).
 
@@ -330,10 +330,11 @@ its sign-off figure is below that of VDD.
 Fill and density
 ----------------
 
-The block is delivered without fill, and the chip fills it. Every free site of the core holds a filler cell
+Release 1.1 is delivered without fill, and the chip fills it. Every free site of the core holds a filler cell
 without room for active fill, and the block has no metal or active fill shapes. The chip's fill step must
 cover the block's free area on every layer, with the usual spacing to the block's shapes, and the density rules
-must be checked on the chip.
+must be checked on the chip. The next release is to carry its own metal fill, which meets every density window
+over the block (``runs/fill_eco.rst``); until it is signed off, this section stands.
 
 We tried the kit's own filler on a copy of run 7's GDS (``runs/fill.rst``). It fills only inside a seal ring,
 so it ran with a temporary frame around the die, and took 42 minutes and 23 GB on one thread. The kit's
@@ -374,7 +375,7 @@ are without fill, so the chip must time the block with its fill in place.
 What was not checked
 --------------------
 
-Run 8's sign-off passed every check with the release bars and nothing open. The following were outside it or
+Run 9's sign-off passed every check with the release bars and nothing open. The following were outside it or
 rest on assumptions that the chip should know about.
 
 - The SRAMs are black boxes in DRC and LVS. Their timing comes from the kit's Liberty views at all three

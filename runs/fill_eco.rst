@@ -1,8 +1,9 @@
 Fill ECO: metal fill on the release database
 ============================================
 
-The block now carries its own metal fill, so that every 800 x 800 um density window over it meets the kit's
-window rules on Metal1 to Metal5. The fill is a metal-only ECO on the release database. ``eco/fill.tcl`` reads
+This ECO gives the block its own metal fill, so that every 800 x 800 um density window over it meets the kit's
+window rules on Metal1 to Metal5. It is meant for the release after 1.1 and is not signed off yet (Open, at the
+end). The fill is a metal-only ECO on the release database. ``eco/fill.tcl`` reads
 ``build/flow/9_final.odb``, adds fill shapes and writes ``build/flow/10_fill.odb``, and nothing else in the
 database changes. The flow scripts and the RTL are untouched, so ``make`` still rebuilds the release database
 first. This record covers the design of the fill, the fill stage, the densities before and after, the fill's

@@ -37,4 +37,6 @@ Run Date       RTL and flow                         Stage        WNS ns TNS ns H
                every database as in runs 6 and 6b
 8   2026-12-20 80a07ca, release 1.0, the whole      route, ECO   +0.483 0.000  +0.048  n/a  0   1,444,825 (48%)
                make signoff; databases as in run 7
+9   2026-12-21 dab9f58, release 1.1, the whole      route, ECO   +0.483 0.000  +0.048  n/a  0   1,444,825 (48%)
+               make signoff; databases as in run 8
 === ========== ==================================== ============ ====== ====== ======= ==== === ====================

@@ -21,10 +21,9 @@ layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4"
 except = ["fill"]
 reason = "eco/fill.tcl adds metal fill on Metal1 to Metal5 and TopMetal1 and nothing else"
 
-# The kit's global density rules count over the whole chip, so they are the chip's. The windowed rules are
-# checked by make check-density.
-[decks]
-density = false
+# The kit's global density rules count over the whole chip, so they are the chip's, and the deck's density rules
+# stay off here (the default). The windowed rules are checked by make check-density, and
+# signoff/backprojector_fill_density.toml runs the kit's density rules once.
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"

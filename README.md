@@ -6,27 +6,46 @@ filters each detector view with a 32-tap ramp filter, steps every filtered sampl
 iSLIP-scheduled 8 x 8 crossbar. One slice leaves on a 128-bit stream per belt line. It is one flat hard macro
 of 3,407.04 x 2,271.36 um in IHP SG13G2 at 100 MHz, with eight `RM_IHPSG13_2P_1024x32_c2_bm_bist` macros.
 
-![Routed design, run 8](runs/run8_final.png)
+![Routed design, run 8 (run 9's database is the same)](runs/run8_final.png)
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 80a07ca, tagged `v1.0`. Run 8 built it with `make signoff THREADS=8` in a clean checkout
-of that commit with an empty build folder, 2026-12-20 from 17:10 (79 minutes to the views and their read-back,
-then the own checks). On that build `signoff run signoff/backprojector.toml --release` ended in SIGNOFF PASS
-with nothing open (18:39 to 19:09), and `make signoff THREADS=8 RECORD="-j 6 --record"` ran the own checks and
-the sign-off run again with the kit's extra DRC rules and wrote `runs/signoff.csv` (SIGNOFF PASS, to 20:10).
-`signoff/pending` is empty. Run 8's databases and views are those of run 7 byte for byte, apart from header
-dates. `runs/run8.rst` is the record. Later commits on main add only this record and documents.
+Release 1.1 is commit dab9f58, tagged `v1.1`. Run 9 built it with `make signoff THREADS=8 RECORD="-j 6 --record"`
+in a clean checkout of that commit with an empty build folder, 2026-12-21 from 00:47 (90 minutes to the views and
+their read-back, then the own checks). Its sign-off run with the kit's extra DRC rules ended in SIGNOFF PASS and
+wrote `runs/signoff.csv` with the bytes already committed (02:23 to 03:40). On the same build
+`signoff run signoff/backprojector.toml --release` ended in SIGNOFF PASS with nothing open (30 passed, 03:40
+to 03:59). `signoff/pending` is empty.
+`runs/run9.rst` is the record.
+
+Release 1.1 changes the timing models and nothing else. The final database, GDS, abstract, netlist, parasitics
+and the chip's constraint files are those of release 1.0 byte for byte, apart from the GDS header's date.
+
+- Each mode (`func`, `shift`) has its own models at the slow, typical and fast corners, a late and an early
+  library of each, which the chip reads with `read_liberty -max` and `-min`. The early libraries hold the
+  earliest clock-to-output paths, so `s_axis_tready` no longer reads 1.66 ns more hold than the block has.
+- The figures hold the block's own 5% derates, and the chip sets a derate of 1.0 on the macro's arcs.
+- The read-back under `make views` compares every port's setup and hold slack on the models with the block's
+  own in both modes at three corners. A model may read better by at most 0.01 ns and worse by at most 0.1 ns,
+  and no port is excused. In run 9 every difference was within 0.0025 ns. Release 1.0's models fail this
+  check at every port (`runs/views_readback.rst`).
+- The integration notes no longer ask the chip to time any port by hand, and they state what the chip must
+  guarantee for `scan_en` and `test_mode`, which both signed-off modes hold constant.
+
+Release 1.0 was commit 80a07ca (`v1.0`, run 8, `runs/run8.rst`). Commits after dab9f58 add records, the formal
+check of the band rule (`make formal`, `runs/formal_band.rst`) with the band slice's unit bench, and the metal
+fill ECO of the next release, which is not signed off (`runs/fill_eco.rst`). None of them changes the RTL or
+the release database.
 
 The chip takes the views that `make views` writes under `build/views/`: the GDS, the LEF abstract, the
-scan-inserted netlist, Liberty models and SPEF at the slow, typical and fast corners, and the constraints of the
-functional and scan-shift modes. `doc/integration.rst` describes them, with every pin, the clocks and resets,
+scan-inserted netlist, the timing models and SPEF at the slow, typical and fast corners, and the constraints of
+the functional and scan-shift modes. `doc/integration.rst` describes them, with every pin, the clocks and resets,
 the scan chains, the supply grid and what the chip must check itself, such as density and the skew between the
 two clock pins.
 
 ## Targets and results
 
-Every figure below is run 8's unless the source names another run.
+Every figure below is run 9's unless the source names another run. Run 9 gave the same figures as run 8.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -43,7 +62,7 @@ Every figure below is run 8's unless the source names another run.
 | Static IR drop | 3% per rail | 0.066% (VDD), 0.053% (VSS) | sign-off `ir` |
 | Antennas, placement, routing, grid, macros | no violation | none | sign-off |
 | LVS | clean | clean, 10 of 10 (the SRAMs as black boxes) | sign-off `lvs` |
-| DRC | clean, no waiver | none: 590 rules of the main deck in the release run, 862 with the extra decks in the recording run; the density rules are left to the chip (`doc/integration.rst`) | sign-off `drc` |
+| DRC | clean, no waiver | none: 590 rules of the main deck in the release run, 862 with the extra decks in the recording run; the density rules are left to the chip in release 1.1 (`doc/integration.rst`) | sign-off `drc` |
 | Equivalence | final netlist equal to synthesis and RTL | equal to synthesis (scan held off); equal to the RTL, 12,300 of 12,385 next states proved and 85 (lane products) by 20,000 random cycles | sign-off `equiv`, `rtl` |
 | Gate-level simulation | every bench run passes | 24 of 24 | sign-off `gatesim` |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% | sign-off `coverage` |
@@ -56,7 +75,7 @@ Every figure below is run 8's unless the source names another run.
 
 ## What is closed and what is open
 
-Closed in release 1.0:
+Closed in releases 1.0 and 1.1:
 
 - The specification, with the scheduler's pointer rules and its 78-cycle wait bound, the bit-exact Python
   reference model, the cycle model and the two Murphi models.
@@ -70,7 +89,11 @@ Closed in release 1.0:
   (`make test-probes`).
 - Constraints for both modes, the flow from synthesis to GDS, the hand-off views with the chip's constraint
   files and their read-back, and the integration notes (`doc/integration.rst`).
-- Sign-off with the release bars on run 8, every target above, and the own checks.
+- Timing models of both modes, late and early, with the block's derates, read back one-sided at every port in
+  both modes at three corners (release 1.1, `runs/views_readback.rst`).
+- Sign-off with the release bars on run 9, every target above, and the own checks.
+- After release 1.1, on main: the band rule proved on the RTL by induction (`make formal`,
+  `runs/formal_band.rst`).
 
 Open, each with its figure in `runs/`:
 
@@ -83,11 +106,15 @@ Open, each with its figure in `runs/`:
   others the specification leaves the difference free (`runs/bench_mutants.rst`).
 - The checkers of the band rule and of `LANE_REQUEST_CYCLES` run only in `make test-probes`, because sign-off's
   design check refuses a bench that binds into the design.
-- The block has no fill, and the chip fills it. With the kit's filler the block still fails density windows
+- Release 1.1 has no fill, and the chip fills it. With the kit's filler the block still fails density windows
   over its logic: 25 of 40 at the filler's batch distances, 5 on Metal2 and Metal3 at its smallest distance
-  (`runs/fill.rst`, `doc/integration.rst`).
-- The timing models give `s_axis_tready` more hold margin than the block has, and leave out the block's own
-  derates (`runs/views_readback.rst`).
+  (`runs/fill.rst`, `doc/integration.rst`). The metal fill ECO for the next release (`make fill`,
+  `runs/fill_eco.rst`) puts every window between 25% and 75% on Metal1 to Metal5, but it is not signed off:
+  sign-off's DRC on the filled GDS with the main and extra rules, its one run with the density rules, the whole
+  and the release sign-off runs of its configuration, and an extraction that sees floating fill are open. Its
+  effect on timing is only bounded, with the fill grounded (setup -0.10 ns, hold -0.05 ns at most).
+- The timing models are exact at the drivers and loads of the port budgets. At other loads the outputs follow
+  the port buffers' derated slopes, which were not compared with the block.
 - Scan capture is neither timed nor simulated, and no test patterns exist.
 - The two-entry output buffer is written twice, in `rtl/ingress.sv` and `rtl/ramp_filter.sv`, found after the
   freeze and left, since it changes no function or figure. The flow repeats two short passages (the antenna
@@ -133,7 +160,10 @@ view back (`make check-views-selftest` shows each read-back failing on a planted
 everything to the views, runs the project's own checks on the final database (`make check-scan`, a scan shift
 simulation through every chain; `make check-reset-x`, a four-state Icarus simulation after reset;
 `make measure`, utilization, outline, clock trees and the grant-to-write latency; each with a `-selftest`
-target), the whole sign-off run, and `make strap-drop` on its power. Add `RECORD="-j 6 --record"` to renew
+target; `make static-inputs`, the arrivals from the two test pins), the whole sign-off run, and `make strap-drop`
+on its power. After release 1.1 it then runs `make signoff-fill`: the fill ECO on the final database, its own
+targets (`check-fill-time`, `check-density` and their self-tests, `fill-timing`), the own checks on the filled
+database and the sign-off run of `signoff/backprojector_fill.toml`. Add `RECORD="-j 6 --record"` to renew
 `runs/signoff.csv`. A release is judged by a run of its own, `signoff run signoff/backprojector.toml
 --release`, since sign-off does not record in a release run. `make pins` regenerates the pin table of the
 integration notes, and `make model` runs the Murphi models (outside CI). `make formal` proves the band rule on
