@@ -248,9 +248,9 @@ Sign-off of the filled database
 files, the same locked limits, and a ``[frozen]`` table whose start is the release database. It keeps the ports,
 netlist, clock tree, placement, base layers, pins, pin order and outline, holds every wire and via layer from
 Metal1 to TopMetal2 to the release, and allows fill as the one change (``except = ["fill"]``). Its
-``decks.density`` stays off. ``/var/cache/backprojector/heavy_ok`` did not exist during these runs, so no whole
-sign-off run and no sign-off DRC were started. Parts of sign-off ran with ``--only``, each with its own
-``--out`` under ``build/signoff``:
+``decks.density`` stays off (the default). The memory of the machine was held for the release's sign-off
+during these runs, so no whole sign-off run and no sign-off DRC were started then. Parts of sign-off ran with
+``--only``, each with its own ``--out`` under ``build/signoff``:
 
 ================== ================================= ======================================== ======= ========
 ``--out``          ``--only``                        Result                                   Time    Peak
@@ -308,9 +308,12 @@ The SRAM keep-out of ``eco/fill.tcl`` was seen to fail once: with one 1 x 1 um M
 the middle of an SRAM of the release database and the script's keep-out lines run on it, it stopped with
 ``1 fill shapes lie within 0.42 um of an SRAM on its obstructed layers``.
 
-The Liberty read-back kept the release's one known difference, the hold of ``s_axis_tready`` (1.658 ns better
-in the model at slow, 0.993 ns at typ, 0.623 ns at fast), and the abstract has the release's 345 signal pins
-and 2 supply pins.
+The runs above used release 1.0's views. Once the late and early models of release 1.1 were merged,
+``make fill-views THREADS=2 -j2`` ran again on copies of the filled database and parasitics (2026-12-21, 03:45
+to 03:58): the twelve models of the filled block agree with its own port timing within the same 0.0025 ns as
+the release's in both modes at three corners (``runs/views_readback.rst``), since the extraction leaves the fill
+out and the parasitics are the release's. The abstract has the release's 345 signal pins and 2 supply pins, and
+``check_cover.py`` passed again.
 
 What was not run
 ----------------
