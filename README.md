@@ -151,8 +151,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the model tests, the scheduler's unit bench, the bench with the RTL checkers, the band slice's unit
 bench, `signoff run signoff/backprojector.toml --only lock,design,bench,coverage,mutants`, the self-tests of the
 pin table and the strap-drop estimate, the flow through placement with its checks, and `signoff run --early` on the
-placed database. It took 22 minutes on 8 threads in a local run on a clean clone of commit 80a07ca with
-an empty HOME (2026-12-20), while a flow ran beside it.
+placed database. It took 20 minutes on 8 threads in a local run on a clean clone of commit 482f2b5 with
+an empty HOME (2026-12-21), while a sign-off DRC run went on beside it.
 
 `make place`, `make grt`, `make route` and `make views` build the flow's stages in turn; each stage reruns only
 when the content of its inputs changes. `make views` also writes the chip's constraint files and reads every
