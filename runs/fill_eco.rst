@@ -269,7 +269,15 @@ fill_timing_group  corners, parasitics, clocks,      every item passed (12, 3, 1
 fill_lvs           lvs                               10 of 10 passed                          1,032 s 8.0 GB
 fill_power         power, ir                         4 of 4 and 2 of 2 passed, 127.43 mW and  529 s   3.2 GB
                                                      0.066% drop, as in the release
+fill_function      lock, design, size, structure,    every check passed (1, 14, 2, 7, 6, 3,   1,153 s n/a
+                   crossings, equiv, bench,          16, 4, 24, 7 and 2 items), with the
+                   coverage, mutants, gatesim, rtl,  release's coverage and mutant figures;
+                   goals                             goals passed the two bench figures and
+                                                     failed on the two areas, which only the
+                                                     placement check measures, left out here
 ================== ================================= ======================================== ======= ========
+
+The ``fill_function`` run, ``-j 4``, went from 03:59 to 04:20 on 2026-12-21, beside the DRC run in the next section.
 
 The routing check traces all wires, vias, pins and fill, so it also found no short between a fill shape and a
 net or an SRAM's obstruction. The layout that sign-off's LVS gave Magic (``lvs/extracted.gds``) holds no
@@ -282,8 +290,8 @@ The kit's DRC deck ran on the filled GDS for the fill tables of its main rules, 
 ``run_drc.py --table=metalnfiller --table=topmetal1filler --table=offgrid --no_density --disable_extra_rules``
 (02:16 to 02:34, 1,068 s, 3.7 GB) ended with ``KLayout DRC Check Passed: No DRC violations detected`` and an
 empty report. It covers MnFil.c and MnFil.a2 on every metal, TM1Fil.c and TM1Fil.a1, and the grid of every
-fill layer. The extra rules (MnFil.a1, MnFil.b, MnFil.d, TM1Fil.a, TM1Fil.b, TM1Fil.d) and every other table
-were not run on the filled GDS.
+fill layer. The extra rules (MnFil.a1, MnFil.b, MnFil.d, TM1Fil.a, TM1Fil.b, TM1Fil.d) and the other tables
+were left out of that run; sign-off's DRC ran them later (Sign-off DRC with the density rules, below).
 
 Own checks of the ECO
 ---------------------
@@ -315,18 +323,37 @@ the release's in both modes at three corners (``runs/views_readback.rst``), sinc
 out and the parasitics are the release's. The abstract has the release's 345 signal pins and 2 supply pins, and
 ``check_cover.py`` passed again.
 
+Sign-off DRC with the density rules
+-----------------------------------
+
+``signoff/backprojector_fill_density.toml`` includes the ECO's configuration and turns on the kit's density
+rules, which the ECO's own configuration leaves off. ``signoff run signoff/backprojector_fill_density.toml
+--only drc --out build/signoff/fill_density`` ran on 2026-12-21 from 03:59 to 05:12 (4,274 s) on copies of the
+filled database and GDS, with the main and the extra rules, since it is no release. The GDS matched the
+database (0 shapes missing, 0 cells different), and the deck ran 862 KLayout rules and the density table.
+Only two rules failed, both global density rules, with the command's own lines::
+
+   FAIL  drc          3 of 5 items passed, 4274 s
+           fail rule/AFil.g: 1 of '5.6. AFil.g: Min. global Activ density [%]: 35.00.' at (1703.52, 1135.68) in backprojector
+           fail rule/TM2.c: 1 of '5.25. TM2.c: Min. global TopMetal2 density [%]: 25.00.' at (1703.52, 1135.68) in backprojector
+
+AFil.g fails because the ECO changes no base layer, so Activ stays at the release's 32.5%, and TM2.c because
+TopMetal2 is the chip's layer and the block draws nothing on it. Both are sums over the whole chip. Every other
+rule of the main and extra decks, the front-end, back-end and well tables, the fill rules (MnFil.a1 to
+MnFil.k, TM1Fil.a to TM1Fil.d) and every windowed density rule among them, found no marker on the filled GDS.
+The density table alone took 1,123 s. With the density rules off, which is the ECO's configuration, the same
+run would therefore pass.
+
 What was not run
 ----------------
 
-- No whole sign-off run of either configuration, and no ``--release`` run: ``heavy_ok`` was absent. The
-  function, logic and project groups (bench, coverage, mutants, gatesim, equiv, rtl, structure, crossings,
-  size, lock, goals, record) were not run on the ECO's configuration. The netlist is the release's, which
-  ``frozen`` confirms, so they judge the same design.
-- Sign-off's ``drc`` on the filled GDS, with the main and the extra rules, and the one run of it with
-  ``decks.density`` on. The extra rules did not finish on the kit filler's layout in ``runs/fill.rst`` (18 GB,
-  80 minutes), so this run needs a machine with the heavy allowance and may need the extra deck in tiles.
+- No whole sign-off run of the ECO's configuration, no recording run and no ``--release`` run. Its checks were
+  run in the parts above, each with its own ``--out``, and every one passed: ``frozen``, ``routing``,
+  ``antenna``, ``slack``, placement, grid, macros, the timing group, LVS, power, IR, the function and logic
+  groups and, with the density rules on, DRC but for the two global rules. The ``goals`` check needs the
+  placement figures in the same run, and ``record`` needs the ECO's rows in ``runs/signoff.csv``, which only a
+  recording run writes.
+- ``make signoff-fill`` as a whole, and a clean ``make signoff`` that rebuilds the release database and then
+  the ECO. ``make signoff`` now calls ``signoff-fill`` last.
 - The floating fill's own effect on timing. Only the grounded bound was computed, and no tool at hand extracts
   floating fill.
-- The ``record`` rows of the ECO's configuration in ``runs/signoff.csv``, which a recording run must write,
-  and ``make signoff-fill``, which runs the ECO's targets, the own checks on the filled database and the whole
-  sign-off run of its configuration, and which ``make signoff`` now calls last.

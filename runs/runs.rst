@@ -39,4 +39,8 @@ Run Date       RTL and flow                         Stage        WNS ns TNS ns H
                make signoff; databases as in run 7
 9   2026-12-21 dab9f58, release 1.1, the whole      route, ECO   +0.483 0.000  +0.048  n/a  0   1,444,825 (48%)
                make signoff; databases as in run 8
+F1  2026-12-21 fill ECO on copies of run 8's final  fill ECO     +0.483 0.000  +0.048  n/a  0   1,444,825 (48%)
+               database; timing as run 9, since the
+               extraction leaves fill out; DRC is
+               sign-off's deck on the filled GDS
 === ========== ==================================== ============ ====== ====== ======= ==== === ====================

@@ -136,7 +136,9 @@ The functional mode times 132 input setups (the two resets among them), 130 inpu
 the shift mode adds the 16 scan inputs and 16 scan outputs. Untimed in both are ``scan_en`` and
 ``test_mode``, which both modes hold constant, and in the functional mode ``scan_in`` and ``scan_out``, which
 it leaves out by false paths, the resets' hold, the register port's address bits 1:0, which no register
-reads, and bit 0 of ``s_axil_bresp`` and ``s_axil_rresp``, which are tied low. ``s_axis_tready`` now reads its hold within 0.001 ns of the block at every corner.
+reads, and bit 0 of ``s_axil_bresp`` and ``s_axil_rresp``, which are tied low. ``s_axis_tready`` now reads its
+hold within 0.001 ns of the block at every corner. Run 9, the clean build of release 1.1, wrote the same twelve
+libraries byte for byte and gave the same table (``runs/run9.rst``).
 
 Failing demonstrations
 ----------------------
@@ -165,13 +167,13 @@ derate of 1.0 on the macro, against the block's port timing of the same day (202
 shell history of that session, not in the Makefile). Every one of the 604 timed port checks failed at each
 corner, among them:
 
-====== ======================================= =======================================
-Corner ``s_axis_tready`` hold                  ``m_axis_tready`` setup
-====== ======================================= =======================================
-slow   1.9206 ns better (2.9661 against 1.0455) 0.2996 ns better (0.7694 against 0.4698)
-typ    1.1540 ns better (1.7762 against 0.6222) 0.2013 ns better (2.8297 against 2.6284)
-fast   0.7272 ns better (1.1093 against 0.3821) 0.1417 ns better (3.9024 against 3.7607)
-====== ======================================= =======================================
+====== ========================================= =========================================
+Corner ``s_axis_tready`` hold                    ``m_axis_tready`` setup
+====== ========================================= =========================================
+slow   1.9206 ns better (2.9661 against 1.0455)  0.2996 ns better (0.7694 against 0.4698)
+typ    1.1540 ns better (1.7762 against 0.6222)  0.2013 ns better (2.8297 against 2.6284)
+fast   0.7272 ns better (1.1093 against 0.3821)  0.1417 ns better (3.9024 against 3.7607)
+====== ========================================= =========================================
 
 Under release 1.0's own rule the chip's derates also scaled those models' delays, which would have covered
 the output setups, but not the hold of ``s_axis_tready`` nor the input checks.
