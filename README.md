@@ -109,10 +109,11 @@ Open, each with its figure in `runs/`:
 - Release 1.1 has no fill, and the chip fills it. With the kit's filler the block still fails density windows
   over its logic: 25 of 40 at the filler's batch distances, 5 on Metal2 and Metal3 at its smallest distance
   (`runs/fill.rst`, `doc/integration.rst`). The metal fill ECO for the next release (`make fill`,
-  `runs/fill_eco.rst`) puts every window between 25% and 75% on Metal1 to Metal5, but it is not signed off:
-  sign-off's DRC on the filled GDS with the main and extra rules, its one run with the density rules, the whole
-  and the release sign-off runs of its configuration, and an extraction that sees floating fill are open. Its
-  effect on timing is only bounded, with the fill grounded (setup -0.10 ns, hold -0.05 ns at most).
+  `runs/fill_eco.rst`) puts every window between 25% and 75% on Metal1 to Metal5, and every check of its
+  sign-off configuration passed in runs of parts, DRC with the main and extra rules included. It is not signed
+  off: the clean `make signoff` with both configurations, the recording and release runs of the ECO's
+  configuration, and an extraction that sees floating fill are open. Its effect on timing is only bounded, with
+  the fill grounded (setup -0.10 ns, hold -0.05 ns at most).
 - The timing models are exact at the drivers and loads of the port budgets. At other loads the outputs follow
   the port buffers' derated slopes, which were not compared with the block.
 - Scan capture is neither timed nor simulated, and no test patterns exist.
