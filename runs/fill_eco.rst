@@ -344,15 +344,28 @@ MnFil.k, TM1Fil.a to TM1Fil.d) and every windowed density rule among them, found
 The density table alone took 1,123 s. With the density rules off, which is the ECO's configuration, the same
 run would therefore pass.
 
+Release run of the ECO's configuration
+--------------------------------------
+
+``signoff run signoff/backprojector_fill.toml --release --out build/signoff/fill_release`` then ran on the same
+copies, 2026-12-21 05:14 to 05:40. Every check passed but one, with the command's own lines::
+
+   PASS  frozen       22 of 22 items passed, 505 s
+   PASS  lvs          10 of 10 items passed, 1433 s
+   PASS  drc          3 of 3 items passed, 1502 s
+   PASS  goals        5 of 5 items passed, 0 s
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for backprojector_fill: run once with --record, and commit it
+   SIGNOFF FAIL backprojector_fill (not signed off): 30 passed; failed: record; not applicable: rebuilt, levels, faults
+
+Its DRC ran the main deck alone, as at any release of this size. The figures equal the release's: setup
++0.508 ns, hold +0.067 ns, 127.43 mW, 12,256 line cycles and 0.856 grants per lane.
+
 What was not run
 ----------------
 
-- No whole sign-off run of the ECO's configuration, no recording run and no ``--release`` run. Its checks were
-  run in the parts above, each with its own ``--out``, and every one passed: ``frozen``, ``routing``,
-  ``antenna``, ``slack``, placement, grid, macros, the timing group, LVS, power, IR, the function and logic
-  groups and, with the density rules on, DRC but for the two global rules. The ``goals`` check needs the
-  placement figures in the same run, and ``record`` needs the ECO's rows in ``runs/signoff.csv``, which only a
-  recording run writes.
+- A recording run of the ECO's configuration, which writes its rows into ``runs/signoff.csv`` and which the
+  release run needs before it can pass.
 - ``make signoff-fill`` as a whole, and a clean ``make signoff`` that rebuilds the release database and then
   the ECO. ``make signoff`` now calls ``signoff-fill`` last.
 - The floating fill's own effect on timing. Only the grounded bound was computed, and no tool at hand extracts

@@ -110,9 +110,10 @@ Open, each with its figure in `runs/`:
   over its logic: 25 of 40 at the filler's batch distances, 5 on Metal2 and Metal3 at its smallest distance
   (`runs/fill.rst`, `doc/integration.rst`). The metal fill ECO for the next release (`make fill`,
   `runs/fill_eco.rst`) puts every window between 25% and 75% on Metal1 to Metal5, and every check of its
-  sign-off configuration passed in runs of parts, DRC with the main and extra rules included. It is not signed
-  off: the clean `make signoff` with both configurations, the recording and release runs of the ECO's
-  configuration, and an extraction that sees floating fill are open. Its effect on timing is only bounded, with
+  sign-off configuration passed, DRC with the main and extra rules included, and its release run failed only
+  on the missing record. It is not signed off: the clean `make signoff` with both configurations, the
+  recording run of the ECO's configuration and then its release run, and an extraction that sees floating
+  fill are open. Its effect on timing is only bounded, with
   the fill grounded (setup -0.10 ns, hold -0.05 ns at most).
 - The timing models are exact at the drivers and loads of the port budgets. At other loads the outputs follow
   the port buffers' derated slopes, which were not compared with the block.
