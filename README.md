@@ -121,7 +121,10 @@ Open, each with its figure in `runs/`:
 - The two-entry output buffer is written twice, in `rtl/ingress.sv` and `rtl/ramp_filter.sv`, found after the
   freeze and left, since it changes no function or figure. The flow repeats two short passages (the antenna
   loop in `flow/drt.tcl` and `flow/eco.tcl`, the move to an SRAM pin edge in `flow/place.tcl` and
-  `flow/eco.tcl`), left since both files are stage inputs of the signed-off runs.
+  `flow/eco.tcl`), left since both files are stage inputs of the signed-off runs. `eco/gds.py` repeats the
+  streaming steps of `flow/gds.py`, which is a stage input of the released database and offers no function to
+  reuse, and the formal band slice (`formal/band_slice.sv`) repeats the top level's wiring of the units that it
+  holds, as `duplicates` lists.
 
 ## Layout of the repository
 
