@@ -7,15 +7,19 @@ pins are the TopMetal1 straps over the whole die. Signals use Metal1 to Metal5 i
 TopMetal2 is left to the chip. This note lists what the chip must provide and check around the block. Port
 functions are in the interface specification, and the reasons behind the numbers are in the plan.
 
-The views described here are those of release 1.1, run 9: ``make signoff`` in a clean checkout of commit dab9f58
-on 2026-12-21. Its final database, GDS, abstract, netlist, parasitics and constraint files are those of runs 7
-and 8 byte for byte, apart from the dates in their headers, so the figures below that were measured on run 7's
-files hold for run 9, and each says which run it comes from. Release 1.1 changed only the timing models.
+The views described here are those of release 1.2, run 10: ``make signoff`` in a clean checkout of commit
+40e9584 on 2026-12-21, which rebuilt the release database and then the metal fill ECO on it. Release 1.2 is the
+database of releases 1.0 and 1.1 with metal fill on Metal1 to Metal5 and TopMetal1 and nothing else changed
+(see Fill and density). Its netlist, parasitics, constraint files and timing models are those of release 1.1,
+apart from the dates in their headers; its GDS holds the fill, and its abstract obstructs the whole die. The
+figures below that were measured on earlier runs' files hold for run 10, since those files are the same, and
+each says which run it comes from.
 
 Views
 -----
 
-``make views`` writes the hand-off set under ``build/views/`` from the routed database. The three corners
+``make fill-views`` writes the hand-off set of release 1.2 under ``build/views_fill/`` from the filled database,
+by the same rules as ``make views``, which writes the unfilled release's set under ``build/views/``. The three corners
 combine the standard-cell and SRAM views of the kit as follows.
 
 =========== ================================ ================================ ==============================
@@ -29,8 +33,8 @@ fast        fast_1p32V_m40C                  fast_1p32V_m55C                  no
 =============================== ======================================================================
 View                            Contents
 =============================== ======================================================================
-``backprojector.gds``           layout, with the SRAM and standard cells merged in
-``backprojector.lef``           abstract: outline, pins, and obstructions on Metal1 to TopMetal1
+``backprojector.gds``           layout, with the SRAM and standard cells merged in, and the metal fill
+``backprojector.lef``           abstract: outline, pins, and obstructions over the whole die on Metal1 to TopMetal1
 ``backprojector.v``             scan-inserted netlist, without filler cells
 ``backprojector.sdc``           the functional-mode constraints used for sign-off
 ``backprojector_func_*.sdc``    functional-mode constraints for the chip at each corner, naming ports only
@@ -53,9 +57,11 @@ own file, and the files of one mode differ only in these numbers. At the slow co
 ``m_axis_tready`` carries ``-max 6.7956`` against ``clk`` for its 4.0 ns budget. ``backprojector.sdc`` keeps
 the form that sign-off reads, against a register inside the block.
 
-The obstructions cover x = 0 to 3,393.30 um over the full height on every layer up to TopMetal1. The strip
-between x = 3,393.30 um and the east edge holds no shape of the block other than its boundary, which we checked
-in run 7's GDS with KLayout.
+The obstructions cover the whole die, 0, 0 to 3,407.04, 2,271.36 um, on every layer up to TopMetal1, because
+the fill reaches to 1.5 um of the die's edge on Metal1 to Metal5 and to 3 um on TopMetal1. ``make fill-views``
+checks that every metal shape of the GDS lies under the abstract's obstruction of its layer
+(``eco/check_cover.py``); release 1.1's abstract, which ended at x = 3,393.30 um, fails that check on the filled
+GDS. The pins keep their places on the edge, and the read-back's pin-access check passed with this abstract.
 
 Timing models
 -------------
@@ -282,7 +288,7 @@ Metal5 and      ring        5.0        n/a          around the core, 4.5 um outs
 TopMetal1
 =============== =========== ========== ============ ==================================================
 
-The power below is the sign-off figure of runs 7 to 9 for the sustained workload of the testbench (``test=workload``),
+The power below is the sign-off figure of runs 7 to 10 for the sustained workload of the testbench (``test=workload``),
 which runs the engine at its full line rate with the slice stream always ready. It was computed at the typical
 corner in the functional mode, over 1,012.8 us of the workload (129.1 uJ).
 
@@ -330,52 +336,62 @@ its sign-off figure is below that of VDD.
 Fill and density
 ----------------
 
-Release 1.1 is delivered without fill, and the chip fills it. Every free site of the core holds a filler cell
-without room for active fill, and the block has no metal or active fill shapes. The chip's fill step must
-cover the block's free area on every layer, with the usual spacing to the block's shapes, and the density rules
-must be checked on the chip. The next release is to carry its own metal fill, which meets every density window
-over the block (``runs/fill_eco.rst``); until it is signed off, this section stands.
+Release 1.2 is delivered filled on Metal1 to Metal5 and TopMetal1, so that every 800 x 800 um density window
+over the block (40 windows at a 400 um step) meets the kit's window rules (MnFil.h and MnFil.k, 25% to 75%)
+without fill from the chip. The fill is a metal-only ECO on the release database (``eco/fill.tcl``,
+``runs/fill_eco.rst``), designed from the kit's fill rules (MnFil.a1 to MnFil.d, TM1Fil.a to TM1Fil.c): squares
+and 1 um bars fitted to the gaps of the routed block, at least 0.42 um from Metal2 and Metal3 and 0.6 um from
+the other metals, none over an SRAM on the layers that its abstract obstructs. It lies in the database as fill
+objects and in the GDS's top cell on the kit's fill datatype (22) of each layer, and it floats. The block draws
+nothing on TopMetal2, and its base layers (Activ, GatPoly and below) are those of the unfilled release.
 
-We tried the kit's own filler on a copy of run 7's GDS (``runs/fill.rst``). It fills only inside a seal ring,
-so it ran with a temporary frame around the die, and took 42 minutes and 23 GB on one thread. The kit's
-density deck gave the figures below over the die. The global rules count over the whole chip, so the chip can
-make up the block's shortfall in its own area. The windowed rules (800 x 800 um windows at a 400 um step)
-cannot be made up elsewhere.
+The chip's filler must leave the block's outline alone on Metal1 to Metal5 and TopMetal1, for example with a
+Metal(n):nofill and a TopMetal1:nofill shape over the block in the chip's GDS. More fill inside the block would
+break no rule, but the block's timing was judged with this fill and no more. The fill keeps 1.5 um from the
+die's edge on Metal1 to Metal5 and 3 um on TopMetal1, which already holds the kit's fill spaces (MnFil.b,
+MnFil.c and TM1Fil.c) to anything that the chip draws up to the block's edge. Release 1.1 was unfilled and left
+the fill to the chip; the kit's own filler could not meet the windows over the block's logic even at its
+smallest distance (``runs/fill.rst``), which is why the block now carries its own fill.
 
-========== ========== =========== ============= ==============================================
-Layer      No fill    Kit fill    Global rule   Windows under 25%, of 40 (lowest), after fill
-========== ========== =========== ============= ==============================================
-Activ      32.5%      34.3%       35% to 55%    none
-GatPoly    25.2%      26.2%       at least 15%  no window rule
-Metal1     23.5%      25.5%       35% to 60%    18 (14.2%)
-Metal2     15.1%      28.5%       35% to 60%    15 (11.6%)
-Metal3     18.3%      29.2%       35% to 60%    14 (14.3%)
-Metal4     15.1%      31.6%       35% to 60%    13 (13.1%)
-Metal5     13.3%      30.3%       35% to 60%    8 (19.2%)
-TopMetal1  10.4%      38.9%       25% to 70%    no window rule
-TopMetal2  0%         0%          25% to 70%    the chip's layer
-========== ========== =========== ============= ==============================================
+The table gives each layer's density over the block's die (7,738,614 um2) for the chip's global sums, from the
+kit's density deck on the filled GDS of run 10 (``make check-density``), beside the kit's global limits and the
+range over the 40 windows.
 
-We leave the fill to the chip for three reasons. First, the kit's filler is built to run on the sealed chip,
-where it fills the block's area from the same shapes. Second, with the kit's fill the block still fails six
-global rules and 25 of its 40 windows, so filling it would not remove the chip's density check. Third, a
-filled block needs a new abstract (the fill reaches into the strip between the obstruction and the east edge),
-a new extraction and a repeat of the whole sign-off, all for fill that the chip would have to check again.
+========== ========== ============== ================ ===========================================
+Layer      Unfilled   Filled block   Global rule      Windows (40), lowest to highest
+========== ========== ============== ================ ===========================================
+Activ      32.5%      32.5%          35% to 55%       no AFil.g2 or AFil.g3 marker
+GatPoly    25.2%      25.2%          at least 15%     no window rule
+Metal1     23.5%      37.1%          35% to 60%       36.5% to 37.6%
+Metal2     15.1%      38.1%          35% to 60%       27.6% to 46.8%
+Metal3     18.3%      39.4%          35% to 60%       29.7% to 45.8%
+Metal4     15.1%      42.1%          35% to 60%       32.2% to 47.6%
+Metal5     13.3%      43.8%          35% to 60%       36.0% to 48.1%
+TopMetal1  10.4%      44.5%          25% to 70%       no window rule
+TopMetal2  0%         0%             25% to 70%       the chip's layer
+========== ========== ============== ================ ===========================================
 
-The chip must note two consequences. The failing windows lie over the logic between the two SRAM columns
-(x = 400 to 2,800 um), where the kit's metal fill with its batch distances covers little of the free room. At
-the smallest distance that the kit's metal filler allows (0.42 um), five windows still fail, on Metal3 (lowest
-21.5%) and Metal2 (lowest 21.7%), while Metal2 to Metal5 pass globally (``runs/fill.rst``). The chip's fill over
-the block therefore needs a finer pattern than the kit's on those two layers, or those windows stay under 25%.
-Activ fill cannot enter the standard-cell rows at all (the NWell spacing leaves no room for a fill square), so
-if the chip cannot reach 35% Activ in its own area, the block's filler cells would have to become decap cells,
-which would raise its Activ to about 37% (an estimate from cell areas, not built). The block's timing figures
-are without fill, so the chip must time the block with its fill in place.
+The block alone meets every global metal rule, so the chip's own area needs to meet them only for itself. Two
+rules stay with the chip. The global Activ minimum (AFil.g, 35%) is not met by the block's 32.5%, because
+Activ fill cannot enter the standard-cell rows (the NWell spacing leaves no room for a fill square) and the
+ECO leaves the base layers as released. The chip's area must make up the difference in the chip's sum; the
+block's filler cells would otherwise have to become decap cells in a later release, which would raise its Activ
+to about 37% (an estimate from cell areas, not built, ``runs/fill.rst``). TopMetal2 is the chip's layer, and
+the block adds nothing to its density (TM2.c). Sign-off's DRC with the kit's density rules on the filled GDS
+found markers of these two rules only (run F1, ``runs/fill_eco.rst``).
+
+The fill's capacitance is not in the block's parasitics, timing models or power figure, because the extraction
+leaves floating fill out. Timing the block with its fill as grounded metal, an upper bound on floating fill's effect,
+moved the worst slacks in the functional mode by at most -0.099 ns for setup (slow corner) and -0.047 ns
+(slow) and -0.014 ns (fast) for hold, so that the block still meets timing within that bound (at least +0.409
+ns setup and +0.053 ns hold). In the shift mode the bound on setup is -0.489 ns against +2.664 ns of slack
+(``make fill-timing`` in run 10, ``runs/run10.rst``). The chip should keep that margin in mind where it times the
+block's ports close to their budgets.
 
 What was not checked
 --------------------
 
-Run 9's sign-off passed every check with the release bars and nothing open. The following were outside it or
+Run 10's sign-off of the filled block passed every check (SIGNOFF PASS, 30 passed). The following were outside it or
 rest on assumptions that the chip should know about.
 
 - The SRAMs are black boxes in DRC and LVS. Their timing comes from the kit's Liberty views at all three
@@ -396,5 +412,7 @@ rest on assumptions that the chip should know about.
 - Sign-off does not read the timing models. ``make views`` compares them with the block's own port timing
   (``runs/views_readback.rst``) at the drivers and loads of the port budgets. At other drivers and loads
   they rest on the chip's lumped view of the input nets and on the port buffers' slopes.
-- The 0.1 ns skew between the clock pins, the density, the fill's effect on timing and the antenna ratios of
-  nets that cross the block edge can only be checked on the chip.
+- The 0.1 ns skew between the clock pins and the antenna ratios of nets that cross the block edge can only be
+  checked on the chip. The global Activ and TopMetal2 densities are the chip's sums.
+- The floating fill's effect on timing was bounded with the fill grounded, and not extracted. LVS compared
+  the block without its fill; sign-off's routing check found no fill shape touching a net.

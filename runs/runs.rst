@@ -43,4 +43,9 @@ F1  2026-12-21 fill ECO on copies of run 8's final  fill ECO     +0.483 0.000  +
                database; timing as run 9, since the
                extraction leaves fill out; DRC is
                sign-off's deck on the filled GDS
+10  2026-12-21 40e9584, release 1.2, the whole      route, ECO   +0.483 0.000  +0.048  n/a  0   1,444,825 (48%)
+               make signoff; databases as in run 9
+10  2026-12-21 as for route, ECO; the fill ECO on   fill ECO     +0.483 0.000  +0.048  n/a  0   1,444,825 (48%)
+               its final database, filled database
+               as run F1's
 === ========== ==================================== ============ ====== ====== ======= ==== === ====================

@@ -6,46 +6,65 @@ filters each detector view with a 32-tap ramp filter, steps every filtered sampl
 iSLIP-scheduled 8 x 8 crossbar. One slice leaves on a 128-bit stream per belt line. It is one flat hard macro
 of 3,407.04 x 2,271.36 um in IHP SG13G2 at 100 MHz, with eight `RM_IHPSG13_2P_1024x32_c2_bm_bist` macros.
 
-![Routed design, run 8 (run 9's database is the same)](runs/run8_final.png)
+![Routed design, run 8 (the unfilled database of runs 9 and 10 is the same)](runs/run8_final.png)
 
-## Release 1.1
+![Metal2 (blue) and Metal3 (red) wires, dark, and their fill, light, over 150 x 100 um of logic, run 10](runs/run10_fill.png)
 
-Release 1.1 is commit dab9f58, tagged `v1.1`. Run 9 built it with `make signoff THREADS=8 RECORD="-j 6 --record"`
-in a clean checkout of that commit with an empty build folder, 2026-12-21 from 00:47 (90 minutes to the views and
-their read-back, then the own checks). Its sign-off run with the kit's extra DRC rules ended in SIGNOFF PASS and
-wrote `runs/signoff.csv` with the bytes already committed (02:23 to 03:40). On the same build
-`signoff run signoff/backprojector.toml --release` ended in SIGNOFF PASS with nothing open (30 passed, 03:40
-to 03:59). `signoff/pending` is empty.
-`runs/run9.rst` is the record.
+## Release 1.2
 
-Release 1.1 changes the timing models and nothing else. The final database, GDS, abstract, netlist, parasitics
-and the chip's constraint files are those of release 1.0 byte for byte, apart from the GDS header's date.
+Release 1.2 is the commit tagged `v1.2`. Run 10 built it with `make signoff THREADS=8 RECORD="-j 6 --record"`
+in a clean checkout of commit 40e9584 with an empty build folder, 2026-12-21 from 06:08: the release database, its
+views, own checks and sign-off run as for release 1.1, and then the metal fill ECO on that database, its views,
+own targets and own checks, and the sign-off run of its configuration `signoff/backprojector_fill.toml`, which
+wrote that configuration's rows in `runs/signoff.csv` (SIGNOFF PASS, 30 passed, 10:13 to 11:31). The release
+commit adds those rows, the records and the fill picture's script to 40e9584 and changes nothing that the build
+reads. The release is judged by `signoff run signoff/backprojector_fill.toml --release` on run 10's build with
+this commit checked out. `signoff/pending` is empty. `runs/run10.rst` is the record.
+`runs/run10.rst` is the record.
 
-- Each mode (`func`, `shift`) has its own models at the slow, typical and fast corners, a late and an early
-  library of each, which the chip reads with `read_liberty -max` and `-min`. The early libraries hold the
-  earliest clock-to-output paths, so `s_axis_tready` no longer reads 1.66 ns more hold than the block has.
-- The figures hold the block's own 5% derates, and the chip sets a derate of 1.0 on the macro's arcs.
-- The read-back under `make views` compares every port's setup and hold slack on the models with the block's
-  own in both modes at three corners. A model may read better by at most 0.01 ns and worse by at most 0.1 ns,
-  and no port is excused. In run 9 every difference was within 0.0025 ns. Release 1.0's models fail this
-  check at every port (`runs/views_readback.rst`).
-- The integration notes no longer ask the chip to time any port by hand, and they state what the chip must
-  guarantee for `scan_en` and `test_mode`, which both signed-off modes hold constant.
+Release 1.2 is release 1.1's database with metal fill, a metal-only ECO (`eco/fill.tcl`, `make fill`):
 
-Release 1.0 was commit 80a07ca (`v1.0`, run 8, `runs/run8.rst`). Commits after dab9f58 add records, the formal
-check of the band rule (`make formal`, `runs/formal_band.rst`) with the band slice's unit bench, and the metal
-fill ECO of the next release, which is not signed off (`runs/fill_eco.rst`). None of them changes the RTL or
-the release database.
+- Fill on Metal1 to Metal5 and TopMetal1, designed from the kit's fill rules and fitted to the routed block's
+  gaps, as fill objects in the database and on the fill datatype in the GDS's top cell; nothing on TopMetal2
+  and no base layer changed. Sign-off's `frozen` check holds the netlist, clock tree, placement, base layers,
+  pins and every wire and via to release 1.1, with fill as the one change.
+- Every one of the 40 density windows (800 x 800 um at a 400 um step) lies between 25% and 75% on Metal1 to
+  Metal5, by the kit's density deck on the filled GDS (`make check-density`, which fails on release 1.1's GDS).
+- A new abstract that obstructs the whole die, since the fill reaches into the strip along the east edge, and
+  every view rebuilt and read back as in release 1.1 (`make fill-views`).
+- The fill floats and the extraction leaves it out, so the parasitics and timing models are release 1.1's.
+  Its effect on timing is bounded with the fill grounded (`make fill-timing`).
 
-The chip takes the views that `make views` writes under `build/views/`: the GDS, the LEF abstract, the
+| Figure, run 10 | Release 1.1 (unfilled) | Release 1.2 (filled) | Source |
+|---|---|---|---|
+| Lowest density window, Metal1 / Metal2 / Metal3 / Metal4 / Metal5 (25% to 75%) | 12.5 / 1.1 / 1.6 / 0.6 / 5.9% | 36.5 / 27.6 / 29.7 / 32.2 / 36.0% | `make check-density` |
+| Highest density window, Metal1 to Metal5 | 35.2% (Metal3) | 48.1% (Metal5) | `make check-density` |
+| Windows under 25%, of 40 per layer, Metal1 / Metal2 / Metal3 / Metal4 / Metal5 | 20 / 32 / 28 / 29 / 40 | none | `make check-density` |
+| Global density, Metal1 / Metal2 / Metal3 / Metal4 / Metal5 (kit: 35% to 60%) | 23.5 / 15.1 / 18.3 / 15.1 / 13.3% | 37.1 / 38.1 / 39.4 / 42.1 / 43.8% | `make check-density` |
+| Global density, TopMetal1 (kit: 25% to 70%) | 10.4% | 44.5% | `make check-density` |
+| Global density, Activ (kit: 35% to 55%), TopMetal2 | 32.5%, 0% | 32.5%, 0% (the chip's sums) | `make check-density` |
+| Setup, func, slow | +0.508 ns | +0.508 ns extracted; at least +0.409 ns with the fill grounded | sign-off `slack`; `make fill-timing` |
+| Hold, func, slow | +0.291 ns | +0.291 ns extracted; at least +0.244 ns with the fill grounded | sign-off `slack`; `make fill-timing` |
+| Hold, func, fast | +0.067 ns | +0.067 ns extracted; at least +0.053 ns with the fill grounded | sign-off `slack`; `make fill-timing` |
+| Setup, shift, slow | +2.664 ns | +2.664 ns extracted; at least +2.175 ns with the fill grounded | sign-off `slack`; `make fill-timing` |
+| Power, sustained workload, typ | 127.4 mW | 127.4 mW (fill not extracted) | sign-off `power` |
+| Static IR drop VDD / VSS | 0.066% / 0.053% | 0.066% / 0.053% | sign-off `ir` |
+
+Release 1.1 was commit dab9f58 (`v1.1`, run 9, `runs/run9.rst`) and release 1.0 commit 80a07ca (`v1.0`, run 8).
+`make signoff` still builds and signs off the unfilled database under `signoff/backprojector.toml`, as release
+1.1, before the ECO.
+
+The chip takes the views that `make fill-views` writes under `build/views_fill/`: the filled GDS, the LEF abstract, the
 scan-inserted netlist, the timing models and SPEF at the slow, typical and fast corners, and the constraints of
 the functional and scan-shift modes. `doc/integration.rst` describes them, with every pin, the clocks and resets,
-the scan chains, the supply grid and what the chip must check itself, such as density and the skew between the
-two clock pins.
+the scan chains, the supply grid, the fill and what the chip must check itself, such as the global Activ and
+TopMetal2 densities and the skew between the two clock pins.
 
 ## Targets and results
 
-Every figure below is run 9's unless the source names another run. Run 9 gave the same figures as run 8.
+Every figure below is run 10's unless the source names another run, from the sign-off of the filled database
+(`signoff/backprojector_fill.toml`); the sign-off of the unfilled database in the same run gave the same
+figures, as did runs 8 and 9.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -62,7 +81,9 @@ Every figure below is run 9's unless the source names another run. Run 9 gave th
 | Static IR drop | 3% per rail | 0.066% (VDD), 0.053% (VSS) | sign-off `ir` |
 | Antennas, placement, routing, grid, macros | no violation | none | sign-off |
 | LVS | clean | clean, 10 of 10 (the SRAMs as black boxes) | sign-off `lvs` |
-| DRC | clean, no waiver | none: 590 rules of the main deck in the release run, 862 with the extra decks in the recording run; the density rules are left to the chip in release 1.1 (`doc/integration.rst`) | sign-off `drc` |
+| DRC | clean, no waiver | none on the filled GDS: 590 rules of the main deck in the release run, 862 with the extra decks in the recording run; with the kit's density rules on, only the global Activ and TopMetal2 minimums fail, which are the chip's (run F1, `runs/fill_eco.rst`) | sign-off `drc` |
+| Density windows, Metal1 to Metal5 | 25% to 75% in each of the 40 windows of 800 x 800 um | 27.6% (Metal2) to 48.1% (Metal5) | `make check-density` |
+| Fill stage time | at most 30 minutes | 169 s at 8 threads, 3.45 GB | `make check-fill-time` |
 | Equivalence | final netlist equal to synthesis and RTL | equal to synthesis (scan held off); equal to the RTL, 12,300 of 12,385 next states proved and 85 (lane products) by 20,000 random cycles | sign-off `equiv`, `rtl` |
 | Gate-level simulation | every bench run passes | 24 of 24 | sign-off `gatesim` |
 | Coverage | 90% of lines and branches | 99.8% and 99.3% | sign-off `coverage` |
@@ -75,7 +96,7 @@ Every figure below is run 9's unless the source names another run. Run 9 gave th
 
 ## What is closed and what is open
 
-Closed in releases 1.0 and 1.1:
+Closed in releases 1.0 to 1.2:
 
 - The specification, with the scheduler's pointer rules and its 78-cycle wait bound, the bit-exact Python
   reference model, the cycle model and the two Murphi models.
@@ -91,9 +112,11 @@ Closed in releases 1.0 and 1.1:
   files and their read-back, and the integration notes (`doc/integration.rst`).
 - Timing models of both modes, late and early, with the block's derates, read back one-sided at every port in
   both modes at three corners (release 1.1, `runs/views_readback.rst`).
-- Sign-off with the release bars on run 9, every target above, and the own checks.
-- After release 1.1, on main: the band rule proved on the RTL by induction (`make formal`,
-  `runs/formal_band.rst`).
+- The band rule proved on the RTL by induction (`make formal`, `runs/formal_band.rst`).
+- The metal fill ECO on the release database, with its own sign-off configuration, its density windows, views
+  and read-back (release 1.2, `runs/fill_eco.rst`).
+- Sign-off of run 10's filled database and of its unfilled release database (SIGNOFF PASS, 30 and 29 checks
+  passed), every target above, and the own checks on both final databases.
 
 Open, each with its figure in `runs/`:
 
@@ -106,15 +129,12 @@ Open, each with its figure in `runs/`:
   others the specification leaves the difference free (`runs/bench_mutants.rst`).
 - The checkers of the band rule and of `LANE_REQUEST_CYCLES` run only in `make test-probes`, because sign-off's
   design check refuses a bench that binds into the design.
-- Release 1.1 has no fill, and the chip fills it. With the kit's filler the block still fails density windows
-  over its logic: 25 of 40 at the filler's batch distances, 5 on Metal2 and Metal3 at its smallest distance
-  (`runs/fill.rst`, `doc/integration.rst`). The metal fill ECO for the next release (`make fill`,
-  `runs/fill_eco.rst`) puts every window between 25% and 75% on Metal1 to Metal5, and every check of its
-  sign-off configuration passed, DRC with the main and extra rules included, and its release run failed only
-  on the missing record. It is not signed off: the clean `make signoff` with both configurations, the
-  recording run of the ECO's configuration and then its release run, and an extraction that sees floating
-  fill are open. Its effect on timing is only bounded, with
-  the fill grounded (setup -0.10 ns, hold -0.05 ns at most).
+- The fill floats, and the extraction leaves it out, so its effect on timing is only bounded, with the fill
+  grounded: setup -0.099 ns and hold -0.047 ns at most in the functional mode, setup -0.489 ns in the shift
+  mode against +2.664 ns (`runs/fill_eco.rst`). LVS compares the block without its fill.
+- The block alone cannot meet the kit's global Activ minimum (32.5% against 35%, since Activ fill finds no room
+  in the rows and the ECO changes no base layer) or TopMetal2's, which is the chip's layer; both are the chip's
+  sums (`doc/integration.rst`).
 - The timing models are exact at the drivers and loads of the port budgets. At other loads the outputs follow
   the port buffers' derated slopes, which were not compared with the block.
 - Scan capture is neither timed nor simulated, and no test patterns exist.
@@ -135,6 +155,7 @@ Open, each with its figure in `runs/`:
 | `formal/` | SymbiYosys harness of the band rule, with the band slice and its stand-ins for lanes and SRAM |
 | `model/` | bit-exact Python reference model, cycle model, Murphi models |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the constraints by mode |
+| `eco/` | the metal fill ECO on the release database: its script, fill rules, GDS writer, make targets and checks |
 | `scripts/` | the project's own checks and the views' read-back |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `doc/` | specification, plan, integration notes and review table |
@@ -166,10 +187,12 @@ everything to the views, runs the project's own checks on the final database (`m
 simulation through every chain; `make check-reset-x`, a four-state Icarus simulation after reset;
 `make measure`, utilization, outline, clock trees and the grant-to-write latency; each with a `-selftest`
 target; `make static-inputs`, the arrivals from the two test pins), the whole sign-off run, and `make strap-drop`
-on its power. After release 1.1 it then runs `make signoff-fill`: the fill ECO on the final database, its own
-targets (`check-fill-time`, `check-density` and their self-tests, `fill-timing`), the own checks on the filled
-database and the sign-off run of `signoff/backprojector_fill.toml`. Add `RECORD="-j 6 --record"` to renew
-`runs/signoff.csv`. A release is judged by a run of its own, `signoff run signoff/backprojector.toml
---release`, since sign-off does not record in a release run. `make pins` regenerates the pin table of the
+on its power. It then runs `make signoff-fill`: the fill ECO on the final database, its views (`make
+fill-views`), its own targets (`check-fill-time`, `check-density` and their self-tests, `fill-timing`), the own
+checks on the filled database and the sign-off run of `signoff/backprojector_fill.toml`. Add
+`RECORD="-j 6 --record"` to renew both configurations' rows of `runs/signoff.csv`. A release is judged by a run
+of its own, since sign-off does not record in a release run: `signoff run signoff/backprojector_fill.toml
+--release` for release 1.2, and `signoff run signoff/backprojector.toml --release` for the unfilled database of
+release 1.1. `make pins` regenerates the pin table of the
 integration notes, and `make model` runs the Murphi models (outside CI). `make formal` proves the band rule on
 the RTL and shows its counterexample with the queues' claims forced low, in about two minutes (outside CI).
