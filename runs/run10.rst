@@ -135,3 +135,44 @@ checks with the release's coverage and mutant figures. It wrote the configuratio
 drawn wires dark and fill light: fill squares in the open area, bars and small shapes between the wires. It was
 drawn from run 10's filled GDS by ``eco/fill_picture.py build/flow/10_fill.gds runs/run10_fill.png --window 1460
 1500 1610 1600``.
+
+Release run
+-----------
+
+Release 1.2 is commit ba4f1b1, tagged ``v1.2``. It adds to 40e9584 the rows that the recording run wrote in
+``runs/signoff.csv``, this record, the run table rows, the integration notes and the README of the filled
+block, and ``eco/fill_picture.py`` with its picture; the build reads none of them but the rows. With ba4f1b1
+checked out in the same worktree, ``signoff run signoff/backprojector_fill.toml --release --out
+build/signoff/release_fill`` on run 10's build, 11:32 to 11:54, compared its figures with the record and ended
+as follows, with the command's own lines::
+
+   PASS  frozen       22 of 22 items passed, 569 s
+   PASS  lvs          10 of 10 items passed, 1290 s
+   PASS  drc          3 of 3 items passed, 1331 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS backprojector_fill: 31 passed; not applicable: rebuilt, levels, faults
+
+Its DRC ran the main deck, since sign-off leaves the kit's extra rules out of a release of over 10,000 cells;
+the recording run above ran the main and extra decks. Excerpts of the recording run's reports
+(``build/signoff/fill``):
+
+- Worst setup path, functional mode, slow corner: ``g_bank[7].u_bank.hold`` to ``u_crossbar.xbar_payload[55]``,
+  +0.5083 ns (``timing/func/slow_1p08V_125C/setup.rpt``).
+- Worst hold path, functional mode, fast corner: ``u_ingress.entry_data[79]`` to ``u_ingress.entry_data[15]``,
+  +0.0668 ns (``timing/func/fast_1p32V_m40C/hold.rpt``).
+- DRC: nine KLayout reports with 862 rule categories in all (front 41, back 540, wells 9, extra decks 179, 1, 1,
+  1, 2 and 88) and no item in any of them.
+
+``.ci/run`` on a clean clone of ba4f1b1 with an empty HOME passed in 19 min 47 s (11:32 to 11:52, beside the
+release run), and on a clean clone of 40e9584 in 19 min 58 s (09:14 to 09:34, beside run 10).
+
+Not run or left out: the kit's density rules in both sign-off runs (the configuration leaves them off, since the
+global rules are the chip's; ``signoff/backprojector_fill_density.toml`` ran them once in run F1 on the same
+filled database, ``runs/fill_eco.rst``), the kit's extra DRC rules in the release run (run in the recording run),
+the inside of the SRAM macros in DRC and LVS, the fill in LVS (Magic's extraction holds no fill datatype), and an
+extraction that sees floating fill. ``make formal`` and the RTL checkers of ``make test-probes`` are not part of
+sign-off and were not run in run 10.
+

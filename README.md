@@ -12,14 +12,15 @@ of 3,407.04 x 2,271.36 um in IHP SG13G2 at 100 MHz, with eight `RM_IHPSG13_2P_10
 
 ## Release 1.2
 
-Release 1.2 is the commit tagged `v1.2`. Run 10 built it with `make signoff THREADS=8 RECORD="-j 6 --record"`
+Release 1.2 is commit ba4f1b1, tagged `v1.2`. Run 10 built it with `make signoff THREADS=8 RECORD="-j 6 --record"`
 in a clean checkout of commit 40e9584 with an empty build folder, 2026-12-21 from 06:08: the release database, its
 views, own checks and sign-off run as for release 1.1, and then the metal fill ECO on that database, its views,
 own targets and own checks, and the sign-off run of its configuration `signoff/backprojector_fill.toml`, which
 wrote that configuration's rows in `runs/signoff.csv` (SIGNOFF PASS, 30 passed, 10:13 to 11:31). The release
 commit adds those rows, the records and the fill picture's script to 40e9584 and changes nothing that the build
-reads. The release is judged by `signoff run signoff/backprojector_fill.toml --release` on run 10's build with
-this commit checked out. `signoff/pending` is empty. `runs/run10.rst` is the record.
+reads. With it checked out, `signoff run signoff/backprojector_fill.toml --release` on run 10's build ended in
+SIGNOFF PASS with nothing open (31 passed, 11:32 to 11:54). `signoff/pending` is empty. `runs/run10.rst` is the
+record.
 `runs/run10.rst` is the record.
 
 Release 1.2 is release 1.1's database with metal fill, a metal-only ECO (`eco/fill.tcl`, `make fill`):
@@ -115,8 +116,8 @@ Closed in releases 1.0 to 1.2:
 - The band rule proved on the RTL by induction (`make formal`, `runs/formal_band.rst`).
 - The metal fill ECO on the release database, with its own sign-off configuration, its density windows, views
   and read-back (release 1.2, `runs/fill_eco.rst`).
-- Sign-off of run 10's filled database and of its unfilled release database (SIGNOFF PASS, 30 and 29 checks
-  passed), every target above, and the own checks on both final databases.
+- Sign-off with the release bars on run 10's filled database (31 passed), the recording runs of both
+  configurations (30 and 29 passed), every target above, and the own checks on both final databases.
 
 Open, each with its figure in `runs/`:
 
@@ -177,8 +178,8 @@ The test command, which CI runs through `.ci/run`:
 It runs the model tests, the scheduler's unit bench, the bench with the RTL checkers, the band slice's unit
 bench, `signoff run signoff/backprojector.toml --only lock,design,bench,coverage,mutants`, the self-tests of the
 pin table and the strap-drop estimate, the flow through placement with its checks, and `signoff run --early` on the
-placed database. It took 20 minutes on 8 threads in a local run on a clean clone of commit 482f2b5 with
-an empty HOME (2026-12-21), while a sign-off DRC run went on beside it.
+placed database. It took 20 minutes on 8 threads in a local run on a clean clone of commit ba4f1b1 (release
+1.2) with an empty HOME (2026-12-21, 19 min 47 s), while the release's sign-off run went on beside it.
 
 `make place`, `make grt`, `make route` and `make views` build the flow's stages in turn; each stage reruns only
 when the content of its inputs changes. `make views` also writes the chip's constraint files and reads every
