@@ -469,7 +469,12 @@ include scripts/checks.mk
 include eco/fill.mk
 
 # Continuous integration: the tests, the flow through placement and its checks
-ci: test check-floorplan-selftest pins-selftest strap-drop-selftest place check-place check-floorplan signoff-early
+# The locked bench, its data and the limits against the specification's copies
+.PHONY: lock
+lock:
+	signoff lock
+
+ci: lock test check-floorplan-selftest pins-selftest strap-drop-selftest place check-place check-floorplan signoff-early
 
 # Sign-off's constraint and tap checks on the placed database
 signoff-early: $(FLOW)/4_place.odb

@@ -139,7 +139,7 @@ drawn from run 10's filled GDS by ``eco/fill_picture.py build/flow/10_fill.gds r
 Release run
 -----------
 
-Release 1.2 is commit ba4f1b1, tagged ``v1.2``. It adds to 40e9584 the rows that the recording run wrote in
+Release 1.2 is commit ba4f1b1. It adds to 40e9584 the rows that the recording run wrote in
 ``runs/signoff.csv``, this record, the run table rows, the integration notes and the README of the filled
 block, and ``eco/fill_picture.py`` with its picture; the build reads none of them but the rows. With ba4f1b1
 checked out in the same worktree, ``signoff run signoff/backprojector_fill.toml --release --out

@@ -12,7 +12,7 @@ of 3,407.04 x 2,271.36 um in IHP SG13G2 at 100 MHz, with eight `RM_IHPSG13_2P_10
 
 ## Release 1.2
 
-Release 1.2 is commit ba4f1b1, tagged `v1.2`. Run 10 built it with `make signoff THREADS=8 RECORD="-j 6 --record"`
+Release 1.2 is commit ba4f1b1. Run 10 built it with `make signoff THREADS=8 RECORD="-j 6 --record"`
 in a clean checkout of commit 40e9584 with an empty build folder, 2026-12-21 from 06:08: the release database, its
 views, own checks and sign-off run as for release 1.1, and then the metal fill ECO on that database, its views,
 own targets and own checks, and the sign-off run of its configuration `signoff/backprojector_fill.toml`, which
@@ -21,7 +21,6 @@ commit adds those rows, the records and the fill picture's script to 40e9584 and
 reads. With it checked out, `signoff run signoff/backprojector_fill.toml --release` on run 10's build ended in
 SIGNOFF PASS with nothing open (31 passed, 11:32 to 11:54). `signoff/pending` is empty. `runs/run10.rst` is the
 record.
-`runs/run10.rst` is the record.
 
 Release 1.2 is release 1.1's database with metal fill, a metal-only ECO (`eco/fill.tcl`, `make fill`):
 
@@ -51,7 +50,13 @@ Release 1.2 is release 1.1's database with metal fill, a metal-only ECO (`eco/fi
 | Power, sustained workload, typ | 127.4 mW | 127.4 mW (fill not extracted) | sign-off `power` |
 | Static IR drop VDD / VSS | 0.066% / 0.053% | 0.066% / 0.053% | sign-off `ir` |
 
-Release 1.1 was commit dab9f58 (`v1.1`, run 9, `runs/run9.rst`) and release 1.0 commit 80a07ca (`v1.0`, run 8).
+| Release | Commit | Built by | Record |
+|---|---|---|---|
+| 1.0 | 80a07ca | run 8 | `runs/run8.rst` |
+| 1.1 | dab9f58 | run 9 | `runs/run9.rst` |
+| 1.2 | ba4f1b1 | run 10 | `runs/run10.rst` |
+
+Releases are named by their commits. The repository holds no tags.
 `make signoff` still builds and signs off the unfilled database under `signoff/backprojector.toml`, as release
 1.1, before the ECO.
 
