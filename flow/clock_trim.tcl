@@ -50,10 +50,15 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
     set node $up
   }
 }
+set gate_count 0
+foreach node [dict keys $tree_input] {
+  if {[string match sg13g2_slgcp_* [dict get $tree_input $node]]} { incr gate_count }
+}
 set latest [tcl::mathfunc::max {*}[dict values $tree_high]]
 set earliest [tcl::mathfunc::min {*}[dict values $tree_low]]
 set trim_floor [expr {$latest - $trim_window}]
-puts [format "clock trim: %d clk flip-flops, %.3f to %.3f ns, floor %.3f ns" $sink_count $earliest $latest $trim_floor]
+puts [format "clock trim: %d clk flip-flops and %d clock gates, %.3f to %.3f ns, floor %.3f ns" \
+  $sink_count $gate_count $earliest $latest $trim_floor]
 
 # Depth of each node, so that parents are planned before their children
 set tree_depth {}

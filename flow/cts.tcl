@@ -21,6 +21,41 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 -sink_clust
   -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} -root_buf sg13g2_buf_8 -repair_clock_nets -apply_ndr none
 report_cts -out_file $report_dir/5_cts_tree.txt
 
+# Leaf buffers below the clock gates
+# sg13g2_slgcp_1 is the kit's only scan clock gate, and at X1 it misses the clock slew limit on eight
+# flip-flops and their wire. Flip-flops that the tree builder left on a gate's own net get a buffer of
+# their own, at their centroid.
+set gate_count 0
+set gate_buffers 0
+foreach inst [$block getInsts] {
+  if {![string match sg13g2_slgcp_* [[$inst getMaster] getName]]} continue
+  incr gate_count
+  set net [[$inst findITerm GCLK] getNet]
+  set direct {}
+  set sum_x 0
+  set sum_y 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+    lappend direct "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    lassign [$iterm getAvgXY] found x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {![llength $direct]} continue
+  set x [expr {$sum_x / double([llength $direct]) / $dbu}]
+  set y [expr {$sum_y / double([llength $direct]) / $dbu}]
+  set name "[$inst getName]_leaf"
+  regsub -all {[/.\[\]]} $name _ name
+  insert_buffer -buffer_cell sg13g2_buf_4 -load_pins [get_pins $direct] -buffer_name $name -net_name $name \
+    -location [list $x $y]
+  incr gate_buffers
+}
+foreach net [$block getNets] {
+  if {[string match *_leaf* [$net getName]]} { $net setSigType CLOCK }
+}
+puts "clock gates: $gate_count, leaf buffers added below $gate_buffers"
+
 # Tree roots over the fanout limit
 # The small trees (lite_clk, and the coefficient registers behind their clock gate) come out as one
 # root driving every cluster buffer, up to 32 of them. Their loads are split by position into groups

@@ -50,6 +50,12 @@ reason = "registers are whole 32-bit words, so the byte offset of a register add
 [power]
 workload = "test=workload"
 
+# Release 2.0 gates the clocks of the enabled register groups: 10% below release 1.2's 127.4 mW on the
+# sustained workload at typ.
+[[goal]]
+figure = "power_mw"
+max = 114.6
+
 # Drivers and loads of the ports, from the specification's integration notes
 [[timing.port]]
 name = "*"
