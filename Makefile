@@ -355,15 +355,19 @@ PROBES_BUILD ?= build/probes
 PROBES_THREADS ?= 3
 KIT_REF := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 BENCH_RUNS := $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['bench']['plusargs']))")
-test-probes:
-	@mkdir -p $(PROBES_BUILD)
+# The kit's cell models without their timing, for the clock gates in the RTL
+CELL_MODELS := build/cells/cells.v
+$(CELL_MODELS): $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v
+	@mkdir -p $(dir $@)
 	$(PYTHON) -c "import re, sys; t = re.sub(r'\bspecify\b.*?\bendspecify\b', '', open(sys.argv[1]).read(), flags=re.S); \
-	  open(sys.argv[2], 'w').write(re.sub(r'\bdelayed_(\w+)', r'\1', t))" \
-	  $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(PROBES_BUILD)/cells.v
+	  open(sys.argv[2], 'w').write(re.sub(r'\bdelayed_(\w+)', r'\1', t))" $< $@
+
+test-probes: $(CELL_MODELS)
+	@mkdir -p $(PROBES_BUILD)
 	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
 	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -j $(PROBES_THREADS) \
 	  --top-module backprojector_tb -Mdir $(PROBES_BUILD) -o bench -Itb \
-	  $(PROBES_BUILD)/cells.v $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	  $(CELL_MODELS) $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
 	  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
 	  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
 	  $(RTL_FILES) tb/backprojector_tb_pkg.sv tb/backprojector_probes.sv tb/backprojector_tb.sv \
@@ -380,7 +384,8 @@ include formal/formal.mk
 # Unit bench of the band slice on the counterexamples of the band rule harness. Each stimulus must pass on the
 # RTL and fail on the copy whose queues never claim a half.
 BAND_UNIT_BUILD ?= build/band_unit
-BAND_UNIT_FILES := $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+BAND_UNIT_FILES := $(CELL_MODELS) $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v rtl/clock_gate.sv \
+  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
   rtl/islip.sv rtl/crossbar.sv rtl/sram_wrapper.sv rtl/bank.sv rtl/retire.sv rtl/band_control.sv \
   formal/lane_stand_in.sv formal/ray_stand_in.sv formal/band_slice.sv \
@@ -392,7 +397,7 @@ define band_unit_build
 	  --top-module band_unit_tb -Mdir $(BAND_UNIT_BUILD)/$(1) -o bench -Itb $(2) $(BAND_UNIT_FILES) \
 	  > $(BAND_UNIT_BUILD)/$(1)/verilator.log 2>&1 || { tail -n 20 $(BAND_UNIT_BUILD)/$(1)/verilator.log; exit 1; }
 endef
-test-band-unit: $(FORMAL_BUILD)/weakened/voq.sv
+test-band-unit: $(FORMAL_BUILD)/weakened/voq.sv $(CELL_MODELS)
 	$(call band_unit_build,rtl,rtl/voq.sv)
 	$(call band_unit_build,weak,$(FORMAL_BUILD)/weakened/voq.sv)
 	@for stimulus in $(BAND_STIMULI); do \

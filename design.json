@@ -6,6 +6,7 @@
     "rtl/perf_counter.sv",
     "rtl/lite_slave.sv",
     "rtl/regfile.sv",
+    "rtl/two_entry_buffer.sv",
     "rtl/ingress.sv",
     "rtl/ramp_filter.sv",
     "rtl/ray_direction.sv",

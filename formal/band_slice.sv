@@ -106,6 +106,7 @@ module band_slice #(
     ) u_voq (
       .clk          (clk),
       .rst_n        (rst_n),
+      .scan_en      (1'b0),
       .push_valid   (update_valid[i]),
       .push_bank    (update_bank[i]),
       .push_payload (update_payload[i]),
@@ -163,6 +164,7 @@ module band_slice #(
     ) u_bank (
       .clk            (clk),
       .rst_n          (rst_n),
+      .scan_en        (1'b0),
       .update_valid   (xbar_valid[j]),
       .update_payload (xbar_payload[j*34 +: 34]),
       .clear_start    (clear_start),
@@ -188,6 +190,7 @@ module band_slice #(
   ) u_retire (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (1'b0),
     .voxel_valid   (voxel_valid),
     .voxel_data    (voxel_data),
     .voxel_taken   (voxel_taken),

@@ -85,7 +85,6 @@ module backprojector #(
   logic          ack_toggle;
   logic [31:0]   ack_rdata;
   logic          ack_error;
-  logic          test_enable;
   logic [4:0]    engine_state;
   logic          retiring;
   logic          start_pulse;
@@ -135,14 +134,12 @@ module backprojector #(
     .ack_error      (ack_error)
   );
 
-  assign test_enable = scan_en | test_mode;
-
   regfile u_regfile (
     .clk                (clk),
     .rst_n              (core_arst_n),
     .core_srst_n        (core_srst_n),
     .lite_srst_n        (lite_srst_n),
-    .test_enable        (test_enable),
+    .scan_en            (scan_en),
     .req_toggle         (req_toggle),
     .req_write          (req_write),
     .req_addr           (req_addr),
@@ -221,6 +218,7 @@ module backprojector #(
   ramp_filter u_ramp_filter (
     .clk            (clk),
     .rst_n          (core_arst_n),
+    .scan_en        (scan_en),
     .beat_valid     (beat_valid),
     .beat_ready     (beat_ready),
     .beat_data      (beat_data),
@@ -258,6 +256,7 @@ module backprojector #(
   ) u_ray_dispatch (
     .clk            (clk),
     .rst_n          (core_arst_n),
+    .scan_en        (scan_en),
     .sample_valid   (sample_valid),
     .sample_ready   (sample_ready),
     .sample_value   (sample_value),
@@ -298,6 +297,7 @@ module backprojector #(
     ray_lane u_ray_lane (
       .clk            (clk),
       .rst_n          (core_arst_n),
+      .scan_en        (scan_en),
       .ray_valid      (ray_valid[i]),
       .ray_ready      (ray_ready[i]),
       .ray_sample     (ray_sample),
@@ -317,6 +317,7 @@ module backprojector #(
     ) u_voq (
       .clk          (clk),
       .rst_n        (core_arst_n),
+      .scan_en      (scan_en),
       .push_valid   (update_valid[i]),
       .push_bank    (update_bank[i]),
       .push_payload (update_payload[i]),
@@ -380,6 +381,7 @@ module backprojector #(
     ) u_bank (
       .clk            (clk),
       .rst_n          (core_arst_n),
+      .scan_en        (scan_en),
       .update_valid   (xbar_valid[j]),
       .update_payload (xbar_payload[j*34 +: 34]),
       .clear_start    (clear_start),
@@ -403,6 +405,7 @@ module backprojector #(
   ) u_retire (
     .clk           (clk),
     .rst_n         (core_arst_n),
+    .scan_en       (scan_en),
     .voxel_valid   (voxel_valid),
     .voxel_data    (voxel_data),
     .voxel_taken   (voxel_taken),

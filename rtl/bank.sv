@@ -8,6 +8,7 @@ module bank #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // update from the crossbar register
   input  logic        update_valid,
@@ -100,12 +101,32 @@ module bank #(
       input_update <= 1'b0;
       input_retire <= 1'b0;
       input_clear <= 1'b0;
-      input_address <= '0;
-      input_value <= '0;
     end else begin
       input_update <= update_valid;
       input_retire <= retire_issue;
       input_clear <= clear_issue;
+    end
+  end
+
+  // The address and value of a stage are read only with one of its valid bits, so each stage's pair
+  // loads only when an operation enters it.
+  logic input_load;
+  logic input_clk;
+
+  assign input_load = update_valid || sweep_issue;
+
+  clock_gate u_gate_input (
+    .clk         (clk),
+    .enable      (input_load),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      input_address <= '0;
+      input_value <= '0;
+    end else begin
       input_address <= update_valid ? update_payload[9:0] : sweep_address;
       input_value <= update_payload[33:10];
     end
@@ -141,12 +162,31 @@ module bank #(
       read_update <= 1'b0;
       read_retire <= 1'b0;
       read_clear <= 1'b0;
-      read_address <= '0;
-      read_value <= '0;
     end else begin
       read_update <= input_update;
       read_retire <= input_retire;
       read_clear <= input_clear;
+    end
+  end
+
+  // read stage address and value
+  logic read_load;
+  logic read_clk;
+
+  assign read_load = input_update || input_retire || input_clear;
+
+  clock_gate u_gate_read (
+    .clk         (clk),
+    .enable      (read_load),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read_address <= '0;
+      read_value <= '0;
+    end else begin
       read_address <= input_address;
       read_value <= input_value;
     end
@@ -184,8 +224,6 @@ module bank #(
       add_update <= 1'b0;
       add_retire <= 1'b0;
       add_clear <= 1'b0;
-      add_address <= '0;
-      add_value <= '0;
       select_write <= 1'b0;
       select_recent <= 1'b0;
       select_older <= 1'b0;
@@ -194,12 +232,34 @@ module bank #(
       add_update <= read_update;
       add_retire <= read_retire;
       add_clear <= read_clear;
-      add_address <= read_address;
-      add_value <= read_value;
       select_write <= match_write;
       select_recent <= !match_write && match_recent;
       select_older <= !match_write && !match_recent && match_older;
       select_read <= !match_write && !match_recent && !match_older;
+    end
+  end
+
+  // The add stage's address and value enter the loop below only as operands, so their clock may be
+  // gated. The select, result and history registers keep the free-running clock.
+  logic add_load;
+  logic add_clk;
+
+  assign add_load = read_update || read_retire || read_clear;
+
+  clock_gate u_gate_add (
+    .clk         (clk),
+    .enable      (add_load),
+    .test_enable (scan_en),
+    .gated_clk   (add_clk)
+  );
+
+  always_ff @(posedge add_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      add_address <= '0;
+      add_value <= '0;
+    end else begin
+      add_address <= read_address;
+      add_value <= read_value;
     end
   end
 
@@ -301,12 +361,26 @@ module bank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       retire_valid <= 1'b0;
-      retire_value <= '0;
     end else begin
       retire_valid <= add_retire;
-      if (add_retire) begin
-        retire_value <= current;
-      end
+    end
+  end
+
+  // loaded by each retire read
+  logic retire_clk;
+
+  clock_gate u_gate_retire (
+    .clk         (clk),
+    .enable      (add_retire),
+    .test_enable (scan_en),
+    .gated_clk   (retire_clk)
+  );
+
+  always_ff @(posedge retire_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      retire_value <= '0;
+    end else begin
+      retire_value <= current;
     end
   end
 
@@ -346,9 +420,25 @@ module bank #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       voxel_valid <= 1'b0;
-      voxel_data <= '0;
     end else begin
       voxel_valid <= retire_valid;
+    end
+  end
+
+  // The retire unit takes voxel_data only with voxel_valid.
+  logic voxel_clk;
+
+  clock_gate u_gate_voxel (
+    .clk         (clk),
+    .enable      (retire_valid),
+    .test_enable (scan_en),
+    .gated_clk   (voxel_clk)
+  );
+
+  always_ff @(posedge voxel_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      voxel_data <= '0;
+    end else begin
       voxel_data <= clamped;
     end
   end

@@ -39,15 +39,6 @@ module ingress (
   logic [1:0]  view_count;
   logic        line_parity;
 
-  // two-entry beat buffer
-  logic [63:0] entry_data [2];
-  logic [1:0]  entry_tag [2];
-  logic [4:0]  entry_index [2];
-  logic        entry_parity [2];
-  logic [1:0]  entry_count;
-  logic        write_pointer;
-  logic        read_pointer;
-
   // port handshake
   // Ready is formed from registers only, so the input budget is spent on the checks below.
   logic line_start;
@@ -55,7 +46,6 @@ module ingress (
   logic accept;
 
   assign line_start = (beat_count == 5'd0) && (view_count == 2'd0);
-  assign room = (entry_count != 2'd2);
   assign s_axis_tready = run && (discarding || (room && (!line_start || new_line_allowed)));
   assign accept = s_axis_tvalid && s_axis_tready;
 
@@ -74,7 +64,6 @@ module ingress (
   assign beat_error = accept && !discarding && !realign && (tag_wrong || last_wrong);
   assign realigning_beat = s_axis_tlast && (s_axis_tuser == 2'd3);
   assign beat_taken = accept && !discarding && !realign && !beat_error;
-  assign beat_popped = beat_valid && beat_ready;
 
   // counts and mode
   always_ff @(posedge clk or negedge rst_n) begin
@@ -121,55 +110,27 @@ module ingress (
 
   // beat buffer
   // The buffer is emptied on an error or a realign, because the filter drops the partial view
-  // a cycle or two later and must not see its remaining beats afterwards.
+  // a cycle or two later and must not see its remaining beats afterwards. It is written from the
+  // port handshake, so its clock is not gated.
   logic flush_buffer;
 
   assign flush_buffer = realign || beat_error;
+  assign beat_popped = beat_valid && beat_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      entry_count <= 2'd0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-    end else if (flush_buffer) begin
-      entry_count <= 2'd0;
-      write_pointer <= 1'b0;
-      read_pointer <= 1'b0;
-    end else begin
-      if (beat_taken) begin
-        write_pointer <= !write_pointer;
-      end
-      if (beat_popped) begin
-        read_pointer <= !read_pointer;
-      end
-      if (beat_taken && !beat_popped) begin
-        entry_count <= entry_count + 2'd1;
-      end else if (!beat_taken && beat_popped) begin
-        entry_count <= entry_count - 2'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 2; i++) begin
-        entry_data[i] <= '0;
-        entry_tag[i] <= '0;
-        entry_index[i] <= '0;
-        entry_parity[i] <= 1'b0;
-      end
-    end else if (beat_taken) begin
-      entry_data[write_pointer] <= s_axis_tdata;
-      entry_tag[write_pointer] <= view_count;
-      entry_index[write_pointer] <= beat_count;
-      entry_parity[write_pointer] <= line_parity;
-    end
-  end
-
-  assign beat_valid = (entry_count != 2'd0);
-  assign beat_data = entry_data[read_pointer];
-  assign beat_tag = entry_tag[read_pointer];
-  assign beat_index = entry_index[read_pointer];
-  assign beat_parity = entry_parity[read_pointer];
+  two_entry_buffer #(
+    .WIDTH (72),
+    .GATED (1'b0)
+  ) u_buffer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (1'b0),
+    .flush     (flush_buffer),
+    .push      (beat_taken),
+    .push_data ({s_axis_tdata, view_count, beat_count, line_parity}),
+    .pop       (beat_popped),
+    .valid     (beat_valid),
+    .room      (room),
+    .head      ({beat_data, beat_tag, beat_index, beat_parity})
+  );
 
 endmodule

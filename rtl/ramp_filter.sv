@@ -6,6 +6,7 @@
 module ramp_filter (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   // beats from ingress
   input  logic         beat_valid,
@@ -116,13 +117,40 @@ module ramp_filter (
     if (!rst_n) begin
       for (int i = 0; i < 16; i++) begin
         left[i] <= '0;
-        right[i] <= '0;
       end
     end else if (advance) begin
       for (int i = 0; i < 15; i++) begin
         left[i] <= left[(i + 3) % 16];
       end
       left[15] <= right[14];
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        left[i] <= left[(i + 2) % 16];
+      end
+    end
+  end
+
+  // The right ring holds only zeros while the filter waits at the idle position, so its clock is
+  // stopped there until the first sample of the next view moves in. The left ring still holds the
+  // end of the last view and must keep its phase, so it turns in every cycle.
+  logic window_enable;
+  logic window_clk;
+
+  assign window_enable = advance || (position != POSITION_IDLE);
+
+  clock_gate u_gate_window (
+    .clk         (clk),
+    .enable      (window_enable),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      for (int i = 0; i < 16; i++) begin
+        right[i] <= '0;
+      end
+    end else if (advance) begin
       right[0] <= right[15];
       for (int i = 1; i < 15; i++) begin
         right[i] <= right[i - 1];
@@ -130,7 +158,6 @@ module ramp_filter (
       right[15] <= sample_in;
     end else begin
       for (int i = 0; i < 16; i++) begin
-        left[i] <= left[(i + 2) % 16];
         right[i] <= right[(i + 14) % 16];
       end
     end
@@ -148,13 +175,33 @@ module ramp_filter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      pre_first <= 1'b0;
+      pre_last <= 1'b0;
+      pre_real <= 1'b0;
+    end else begin
+      pre_first <= (step == 3'd0);
+      pre_last <= (step == 3'd7);
+      pre_real <= fresh && !flush;
+    end
+  end
+
+  // Each data stage below loads only for an output that will be real. The others are never summed,
+  // because the accumulator starts again from zero at the first step of every output.
+  logic pre_clk;
+
+  clock_gate u_gate_pre (
+    .clk         (clk),
+    .enable      (fresh),
+    .test_enable (scan_en),
+    .gated_clk   (pre_clk)
+  );
+
+  always_ff @(posedge pre_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int i = 0; i < 2; i++) begin
         pre_sum[i] <= '0;
         pre_coeff[i] <= '0;
       end
-      pre_first <= 1'b0;
-      pre_last <= 1'b0;
-      pre_real <= 1'b0;
       pre_channel <= '0;
       pre_tag <= '0;
       pre_parity <= 1'b0;
@@ -163,9 +210,6 @@ module ramp_filter (
       pre_sum[1] <= {1'b0, left[1]} + {1'b0, right[14]};
       pre_coeff[0] <= coeff[24 * step +: 12];
       pre_coeff[1] <= coeff[24 * step + 12 +: 12];
-      pre_first <= (step == 3'd0);
-      pre_last <= (step == 3'd7);
-      pre_real <= fresh && !flush;
       pre_channel <= position[6:0];
       pre_tag <= view_tag;
       pre_parity <= view_parity;
@@ -186,13 +230,31 @@ module ramp_filter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      product_first <= 1'b0;
+      product_last <= 1'b0;
+      product_real <= 1'b0;
+    end else begin
+      product_first <= pre_first;
+      product_last <= pre_last;
+      product_real <= pre_real && !flush;
+    end
+  end
+
+  logic product_clk;
+
+  clock_gate u_gate_product (
+    .clk         (clk),
+    .enable      (pre_real),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk or negedge rst_n) begin
+    if (!rst_n) begin
       for (int i = 0; i < 2; i++) begin
         low_product[i] <= '0;
         high_product[i] <= '0;
       end
-      product_first <= 1'b0;
-      product_last <= 1'b0;
-      product_real <= 1'b0;
       product_channel <= '0;
       product_tag <= '0;
       product_parity <= 1'b0;
@@ -201,9 +263,6 @@ module ramp_filter (
         low_product[i] <= pre_sum[i] * pre_coeff[i][5:0];
         high_product[i] <= $signed({1'b0, pre_sum[i]}) * $signed(pre_coeff[i][11:6]);
       end
-      product_first <= pre_first;
-      product_last <= pre_last;
-      product_real <= pre_real && !flush;
       product_channel <= pre_channel;
       product_tag <= pre_tag;
       product_parity <= pre_parity;
@@ -223,10 +282,28 @@ module ramp_filter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      term <= '0;
       term_first <= 1'b0;
       term_last <= 1'b0;
       term_real <= 1'b0;
+    end else begin
+      term_first <= product_first;
+      term_last <= product_last;
+      term_real <= product_real && !flush;
+    end
+  end
+
+  logic term_clk;
+
+  clock_gate u_gate_term (
+    .clk         (clk),
+    .enable      (product_real),
+    .test_enable (scan_en),
+    .gated_clk   (term_clk)
+  );
+
+  always_ff @(posedge term_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term <= '0;
       term_channel <= '0;
       term_tag <= '0;
       term_parity <= 1'b0;
@@ -235,9 +312,6 @@ module ramp_filter (
             + $signed({10'd0, low_product[1]})
             + $signed({{3{high_product[0][23]}}, high_product[0], 6'd0})
             + $signed({{3{high_product[1][23]}}, high_product[1], 6'd0});
-      term_first <= product_first;
-      term_last <= product_last;
-      term_real <= product_real && !flush;
       term_channel <= product_channel;
       term_tag <= product_tag;
       term_parity <= product_parity;
@@ -256,14 +330,29 @@ module ramp_filter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      accumulator <= '0;
       sum_done <= 1'b0;
+    end else begin
+      sum_done <= term_last && term_real && !flush;
+    end
+  end
+
+  logic sum_clk;
+
+  clock_gate u_gate_sum (
+    .clk         (clk),
+    .enable      (term_real),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      accumulator <= '0;
       sum_channel <= '0;
       sum_tag <= '0;
       sum_parity <= 1'b0;
     end else begin
       accumulator <= accumulator_base + term;
-      sum_done <= term_last && term_real && !flush;
       sum_channel <= term_channel;
       sum_tag <= term_tag;
       sum_parity <= term_parity;
@@ -284,14 +373,29 @@ module ramp_filter (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rounded <= '0;
       rounded_valid <= 1'b0;
+    end else begin
+      rounded_valid <= sum_done && !flush;
+    end
+  end
+
+  logic rounded_clk;
+
+  clock_gate u_gate_rounded (
+    .clk         (clk),
+    .enable      (sum_done),
+    .test_enable (scan_en),
+    .gated_clk   (rounded_clk)
+  );
+
+  always_ff @(posedge rounded_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rounded <= '0;
       rounded_channel <= '0;
       rounded_tag <= '0;
       rounded_parity <= 1'b0;
     end else begin
       rounded <= 22'((accumulator + rounding_bias) >>> 11);
-      rounded_valid <= sum_done && !flush;
       rounded_channel <= sum_channel;
       rounded_tag <= sum_tag;
       rounded_parity <= sum_parity;
@@ -308,61 +412,23 @@ module ramp_filter (
   assign saturated = too_high ? 16'h7fff : (too_low ? 16'h8000 : rounded[15:0]);
 
   // output buffer
-  logic [15:0] result_value [2];
-  logic [6:0] result_channel [2];
-  logic [1:0] result_tag [2];
-  logic result_parity [2];
-  logic [1:0] result_count;
-  logic result_write_pointer;
-  logic result_read_pointer;
-
   assign result_pop = sample_valid && sample_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      result_count <= '0;
-      result_write_pointer <= 1'b0;
-      result_read_pointer <= 1'b0;
-    end else if (flush) begin
-      result_count <= '0;
-      result_write_pointer <= 1'b0;
-      result_read_pointer <= 1'b0;
-    end else begin
-      if (rounded_valid) begin
-        result_write_pointer <= !result_write_pointer;
-      end
-      if (result_pop) begin
-        result_read_pointer <= !result_read_pointer;
-      end
-      if (rounded_valid && !result_pop) begin
-        result_count <= result_count + 2'd1;
-      end else if (!rounded_valid && result_pop) begin
-        result_count <= result_count - 2'd1;
-      end
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 2; i++) begin
-        result_value[i] <= '0;
-        result_channel[i] <= '0;
-        result_tag[i] <= '0;
-        result_parity[i] <= 1'b0;
-      end
-    end else if (rounded_valid) begin
-      result_value[result_write_pointer] <= saturated;
-      result_channel[result_write_pointer] <= rounded_channel;
-      result_tag[result_write_pointer] <= rounded_tag;
-      result_parity[result_write_pointer] <= rounded_parity;
-    end
-  end
-
-  assign sample_valid = (result_count != 2'd0);
-  assign sample_value = result_value[result_read_pointer];
-  assign sample_channel = result_channel[result_read_pointer];
-  assign sample_tag = result_tag[result_read_pointer];
-  assign sample_parity = result_parity[result_read_pointer];
+  two_entry_buffer #(
+    .WIDTH (26),
+    .GATED (1'b1)
+  ) u_buffer (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_en   (scan_en),
+    .flush     (flush),
+    .push      (rounded_valid),
+    .push_data ({saturated, rounded_channel, rounded_tag, rounded_parity}),
+    .pop       (result_pop),
+    .valid     (sample_valid),
+    .room      (),
+    .head      ({sample_value, sample_channel, sample_tag, sample_parity})
+  );
 
   // Outputs still in the pipeline or the buffer hold a credit until they leave.
   always_ff @(posedge clk or negedge rst_n) begin

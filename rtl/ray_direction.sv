@@ -9,6 +9,7 @@ module ray_direction #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     flush,
 
   input  logic [1151:0]            geometry,
@@ -74,10 +75,22 @@ module ray_direction #(
   logic signed [31:0] second_step [2];
   logic [7:0] corner;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic view_load;
+  logic view_clk;
+
+  assign view_load = busy && (count == 4'(STEP_VIEW));
+
+  clock_gate u_gate_view (
+    .clk         (clk),
+    .enable      (view_load),
+    .test_enable (scan_en),
+    .gated_clk   (view_clk)
+  );
+
+  always_ff @(posedge view_clk or negedge rst_n) begin
     if (!rst_n) begin
       view_operands <= '0;
-    end else if (busy && (count == 4'(STEP_VIEW))) begin
+    end else begin
       view_operands <= geometry[288 * tag +: 264];
     end
   end
@@ -226,12 +239,6 @@ module ray_direction #(
       busy <= 1'b0;
       out_valid <= 1'b0;
       count <= '0;
-      channel <= '0;
-      tag <= '0;
-      payload <= '0;
-      first_multiple <= '0;
-      second_multiple <= '0;
-      first_leg <= 1'b0;
       for (int axis = 0; axis < 2; axis++) begin
         accumulator[axis] <= '0;
         sign[axis] <= 1'b0;
@@ -239,8 +246,6 @@ module ray_direction #(
       steep <= 1'b0;
       equal <= 1'b0;
       zero <= 1'b0;
-      quotient_bit <= 1'b0;
-      difference <= '0;
     end else if (flush) begin
       busy <= 1'b0;
       out_valid <= 1'b0;
@@ -248,9 +253,6 @@ module ray_direction #(
       busy <= 1'b1;
       out_valid <= 1'b0;
       count <= '0;
-      channel <= in_channel;
-      tag <= in_tag;
-      payload <= in_payload;
     end else begin
       if (out_valid && out_ready) begin
         out_valid <= 1'b0;
@@ -260,10 +262,6 @@ module ray_direction #(
         if (count == 4'(STEP_VIEW)) begin
           accumulator[0] <= '0;
           accumulator[1] <= '0;
-        end else if (count == 4'(STEP_LEGS)) begin
-          first_leg <= on_first_leg;
-          first_multiple <= first_multiple_next;
-          second_multiple <= second_multiple_next;
         end else if (count == 4'(STEP_ORDER)) begin
           steep <= y_larger;
           equal <= y_equal;
@@ -275,9 +273,7 @@ module ray_direction #(
         end else if (count == 4'(STEP_DIVIDE)) begin
           busy <= 1'b0;
           out_valid <= 1'b1;
-          quotient_bit <= divide_bit;
-          difference <= sum[1][31:0];
-        end else begin
+        end else if (count != 4'(STEP_LEGS)) begin
           accumulator[0] <= sum[0];
           accumulator[1] <= sum[1];
           if (count == 4'(STEP_MAGNITUDE)) begin
@@ -286,6 +282,79 @@ module ray_direction #(
           end
         end
       end
+    end
+  end
+
+  // channel and payload of the ray
+  logic ray_load;
+  logic ray_clk;
+
+  assign ray_load = load && !flush;
+
+  clock_gate u_gate_ray (
+    .clk         (clk),
+    .enable      (ray_load),
+    .test_enable (scan_en),
+    .gated_clk   (ray_clk)
+  );
+
+  always_ff @(posedge ray_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      channel <= '0;
+      tag <= '0;
+      payload <= '0;
+    end else begin
+      channel <= in_channel;
+      tag <= in_tag;
+      payload <= in_payload;
+    end
+  end
+
+  // leg multiples
+  logic legs_load;
+  logic legs_clk;
+
+  assign legs_load = busy && !flush && (count == 4'(STEP_LEGS));
+
+  clock_gate u_gate_legs (
+    .clk         (clk),
+    .enable      (legs_load),
+    .test_enable (scan_en),
+    .gated_clk   (legs_clk)
+  );
+
+  always_ff @(posedge legs_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_multiple <= '0;
+      second_multiple <= '0;
+      first_leg <= 1'b0;
+    end else begin
+      first_multiple <= first_multiple_next;
+      second_multiple <= second_multiple_next;
+      first_leg <= on_first_leg;
+    end
+  end
+
+  // first quotient bit and difference
+  logic result_load;
+  logic result_clk;
+
+  assign result_load = busy && !flush && (count == 4'(STEP_DIVIDE));
+
+  clock_gate u_gate_result (
+    .clk         (clk),
+    .enable      (result_load),
+    .test_enable (scan_en),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      quotient_bit <= 1'b0;
+      difference <= '0;
+    end else begin
+      quotient_bit <= divide_bit;
+      difference <= sum[1][31:0];
     end
   end
 

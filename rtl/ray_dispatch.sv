@@ -8,6 +8,7 @@ module ray_dispatch #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // filtered samples
   input  logic             sample_valid,
@@ -66,20 +67,41 @@ module ray_dispatch #(
   assign read_slot = ORDER[4 * order_index +: 4];
   assign read_take = slot_full[read_slot] && direction_in_ready;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      for (int i = 0; i < 16; i++) begin
-        slot_value[i] <= '0;
-        slot_tag[i] <= '0;
-        slot_parity[i] <= 1'b0;
-        slot_block[i] <= '0;
+  for (genvar i = 0; i < 16; i++) begin : g_slot
+    logic        slot_write;
+    logic        slot_clk;
+    logic [15:0] value;
+    logic [1:0]  tag;
+    logic        parity;
+    logic [2:0]  block;
+
+    assign slot_write = sample_write && (write_slot == 4'(i));
+
+    clock_gate u_gate_slot (
+      .clk         (clk),
+      .enable      (slot_write),
+      .test_enable (scan_en),
+      .gated_clk   (slot_clk)
+    );
+
+    always_ff @(posedge slot_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        value <= '0;
+        tag <= '0;
+        parity <= 1'b0;
+        block <= '0;
+      end else begin
+        value <= sample_value;
+        tag <= sample_tag;
+        parity <= sample_parity;
+        block <= sample_channel[6:4];
       end
-    end else if (sample_write) begin
-      slot_value[write_slot] <= sample_value;
-      slot_tag[write_slot] <= sample_tag;
-      slot_parity[write_slot] <= sample_parity;
-      slot_block[write_slot] <= sample_channel[6:4];
     end
+
+    assign slot_value[i] = value;
+    assign slot_tag[i] = tag;
+    assign slot_parity[i] = parity;
+    assign slot_block[i] = block;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -128,6 +150,7 @@ module ray_dispatch #(
   ) u_direction (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .flush(flush),
     .geometry(geometry),
     .in_valid(slot_full[read_slot]),
@@ -164,6 +187,7 @@ module ray_dispatch #(
   ) u_divider (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .flush(flush),
     .in_valid(direction_valid),
     .in_ready(divider_in_ready),
@@ -207,6 +231,7 @@ module ray_dispatch #(
   ) u_intercept (
     .clk(clk),
     .rst_n(rst_n),
+    .scan_en(scan_en),
     .flush(flush),
     .geometry(geometry),
     .in_valid(quotient_valid),

@@ -7,6 +7,7 @@ module ray_divider #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     flush,
 
   input  logic                     in_valid,
@@ -68,15 +69,12 @@ module ray_divider #(
   assign quotient_bit = !high_borrow && !high_result[10];
   assign remainder_next = quotient_bit ? {high_result[9:0], middle_result, low_difference[10:0]} : doubled[31:0];
 
+  // sequence
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       busy <= 1'b0;
       out_valid <= 1'b0;
       count <= '0;
-      remainder <= '0;
-      divisor <= '0;
-      quotient <= '0;
-      payload <= '0;
     end else if (flush) begin
       busy <= 1'b0;
       out_valid <= 1'b0;
@@ -84,23 +82,66 @@ module ray_divider #(
       busy <= 1'b1;
       out_valid <= 1'b0;
       count <= 4'd1;
-      remainder <= in_quotient_bit ? in_difference : in_doubled;
-      divisor <= in_divisor;
-      quotient <= {15'd0, in_quotient_bit};
-      payload <= in_payload;
     end else begin
       if (out_valid && out_ready) begin
         out_valid <= 1'b0;
       end
       if (busy) begin
         count <= count + 4'd1;
-        remainder <= remainder_next;
-        quotient <= {quotient[14:0], quotient_bit};
         if (count == 4'd15) begin
           busy <= 1'b0;
           out_valid <= 1'b1;
         end
       end
+    end
+  end
+
+  // divisor and payload, held for the whole division
+  logic operand_load;
+  logic operand_clk;
+
+  assign operand_load = load && !flush;
+
+  clock_gate u_gate_operand (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
+  always_ff @(posedge operand_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      divisor <= '0;
+      payload <= '0;
+    end else begin
+      divisor <= in_divisor;
+      payload <= in_payload;
+    end
+  end
+
+  // remainder and quotient, stopped while the divider idles
+  logic step_enable;
+  logic step_clk;
+
+  assign step_enable = (load || busy) && !flush;
+
+  clock_gate u_gate_step (
+    .clk         (clk),
+    .enable      (step_enable),
+    .test_enable (scan_en),
+    .gated_clk   (step_clk)
+  );
+
+  always_ff @(posedge step_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      remainder <= '0;
+      quotient <= '0;
+    end else if (load) begin
+      remainder <= in_quotient_bit ? in_difference : in_doubled;
+      quotient <= {15'd0, in_quotient_bit};
+    end else begin
+      remainder <= remainder_next;
+      quotient <= {quotient[14:0], quotient_bit};
     end
   end
 

@@ -7,6 +7,7 @@ module ray_intercept #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
   input  logic                     flush,
 
   input  logic [1151:0]            geometry,
@@ -115,15 +116,8 @@ module ray_intercept #(
       busy <= 1'b0;
       out_valid <= 1'b0;
       count <= '0;
-      slope <= '0;
       digit <= '0;
-      steep <= 1'b0;
-      tag <= '0;
-      payload <= '0;
       partial <= '0;
-      start <= '0;
-      major_source <= '0;
-      minor_source <= '0;
       addend <= '0;
       addend_negative <= 1'b0;
     end else if (flush) begin
@@ -133,11 +127,7 @@ module ray_intercept #(
       busy <= 1'b1;
       out_valid <= 1'b0;
       count <= '0;
-      slope <= signed_slope;
       digit <= {signed_slope[1:0], 1'b0};
-      steep <= in_steep;
-      tag <= in_tag;
-      payload <= in_payload;
       partial <= '0;
     end else begin
       if (out_valid && out_ready) begin
@@ -145,10 +135,6 @@ module ray_intercept #(
       end
       if (busy) begin
         count <= count + 4'd1;
-        if (count == 4'(STEP_SOURCE)) begin
-          major_source <= steep ? source_y : source_x;
-          minor_source <= steep ? source_x : source_y;
-        end
         if (count > 4'(STEP_SOURCE) && count <= 4'(STEP_LAST_DIGIT + 1)) begin
           addend <= digit_negative ? ~multiple : multiple;
           addend_negative <= digit_negative;
@@ -159,11 +145,81 @@ module ray_intercept #(
         end else if (count == 4'(STEP_LAST_ADD)) begin
           partial <= partial_sum;
         end else if (count == 4'(STEP_SUBTRACT)) begin
-          start <= minor_source - partial[31:0];
           busy <= 1'b0;
           out_valid <= 1'b1;
         end
       end
+    end
+  end
+
+  // slope and payload of the ray
+  logic ray_load;
+  logic ray_clk;
+
+  assign ray_load = load && !flush;
+
+  clock_gate u_gate_ray (
+    .clk         (clk),
+    .enable      (ray_load),
+    .test_enable (scan_en),
+    .gated_clk   (ray_clk)
+  );
+
+  always_ff @(posedge ray_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      slope <= '0;
+      steep <= 1'b0;
+      tag <= '0;
+      payload <= '0;
+    end else begin
+      slope <= signed_slope;
+      steep <= in_steep;
+      tag <= in_tag;
+      payload <= in_payload;
+    end
+  end
+
+  // source coordinates, ordered into major and minor
+  logic source_load;
+  logic source_clk;
+
+  assign source_load = busy && !flush && (count == 4'(STEP_SOURCE));
+
+  clock_gate u_gate_source (
+    .clk         (clk),
+    .enable      (source_load),
+    .test_enable (scan_en),
+    .gated_clk   (source_clk)
+  );
+
+  always_ff @(posedge source_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      major_source <= '0;
+      minor_source <= '0;
+    end else begin
+      major_source <= steep ? source_y : source_x;
+      minor_source <= steep ? source_x : source_y;
+    end
+  end
+
+  // start coordinate
+  logic start_load;
+  logic start_clk;
+
+  assign start_load = busy && !flush && (count == 4'(STEP_SUBTRACT));
+
+  clock_gate u_gate_start (
+    .clk         (clk),
+    .enable      (start_load),
+    .test_enable (scan_en),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      start <= '0;
+    end else begin
+      start <= minor_source - partial[31:0];
     end
   end
 

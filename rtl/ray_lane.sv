@@ -7,6 +7,7 @@
 module ray_lane (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   // ray from dispatch
   input  logic        ray_valid,
@@ -61,23 +62,39 @@ module ray_lane (
   assign load = ray_valid && !active;
   assign last_position = major[6];
 
-  // ray load and stepping
-  always_ff @(posedge clk or negedge rst_n) begin
+  // ray constants
+  logic ray_clk;
+
+  clock_gate u_gate_ray (
+    .clk         (clk),
+    .enable      (load),
+    .test_enable (scan_en),
+    .gated_clk   (ray_clk)
+  );
+
+  always_ff @(posedge ray_clk or negedge rst_n) begin
     if (!rst_n) begin
-      active <= 1'b0;
       sample <= '0;
       slope <= '0;
       steep <= 1'b0;
       half <= 1'b0;
+    end else begin
+      sample <= ray_sample;
+      slope <= ray_slope;
+      steep <= ray_steep;
+      half <= ray_half;
+    end
+  end
+
+  // ray stepping
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      active <= 1'b0;
       position <= '0;
       major <= '0;
       phase <= 1'b0;
     end else if (load) begin
       active <= 1'b1;
-      sample <= ray_sample;
-      slope <= ray_slope;
-      steep <= ray_steep;
-      half <= ray_half;
       position <= ray_start;
       major <= '0;
       phase <= 1'b0;

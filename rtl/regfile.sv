@@ -7,7 +7,7 @@ module regfile (
   input  logic          rst_n,
   input  logic          core_srst_n,
   input  logic          lite_srst_n,
-  input  logic          test_enable,
+  input  logic          scan_en,
 
   input  logic          req_toggle,
   input  logic          req_write,
@@ -186,10 +186,10 @@ module regfile (
 
     assign view_enable = config_write & hit_view & (word[5:4] == 2'(v));
 
-    clock_gate u_clock_gate (
+    clock_gate u_gate_view (
       .clk         (clk),
       .enable      (view_enable),
-      .test_enable (test_enable),
+      .test_enable (scan_en),
       .gated_clk   (view_clk)
     );
 
@@ -219,10 +219,10 @@ module regfile (
   // coefficients and shift
   assign coeff_enable = config_write & (hit_coeff | hit_shift);
 
-  clock_gate u_clock_gate_coeff (
+  clock_gate u_gate_coeff (
     .clk         (clk),
     .enable      (coeff_enable),
-    .test_enable (test_enable),
+    .test_enable (scan_en),
     .gated_clk   (coeff_clk)
   );
 

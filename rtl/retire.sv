@@ -7,6 +7,7 @@ module retire #(
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
 
   // voxels from the banks
   input  logic [7:0]     voxel_valid,
@@ -44,13 +45,28 @@ module retire #(
     end
 
     for (genvar d = 0; d < VOXEL_QUEUE_DEPTH; d++) begin : g_entry
-      always_ff @(posedge clk or negedge rst_n) begin
+      logic        entry_load;
+      logic        entry_clk;
+      logic [15:0] value;
+
+      assign entry_load = voxel_valid[j] && (write_pointer[j][PointerWidth-1:0] == PointerWidth'(d));
+
+      clock_gate u_gate_entry (
+        .clk         (clk),
+        .enable      (entry_load),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
         if (!rst_n) begin
-          queue[j][d] <= '0;
-        end else if (voxel_valid[j] && (write_pointer[j][PointerWidth-1:0] == PointerWidth'(d))) begin
-          queue[j][d] <= voxel_data[j*16 +: 16];
+          value <= '0;
+        end else begin
+          value <= voxel_data[j*16 +: 16];
         end
       end
+
+      assign queue[j][d] = value;
     end
   end
 
@@ -78,6 +94,7 @@ module retire #(
   end
 
   // output register
+  // Its load follows m_axis_tready, so it stays on the free-running clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       m_axis_tdata <= '0;

@@ -7,6 +7,7 @@ module voq #(
 ) (
   input  logic           clk,
   input  logic           rst_n,
+  input  logic           scan_en,
   input  logic           push_valid,
   input  logic [2:0]     push_bank,
   input  logic [33:0]    push_payload,
@@ -46,7 +47,6 @@ module voq #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      entry <= '0;
       valid <= '0;
       write_pointer <= '0;
       read_pointer <= '0;
@@ -54,11 +54,6 @@ module voq #(
       full <= '0;
     end else begin
       for (int q = 0; q < 8; q++) begin
-        for (int k = 0; k < VOQ_DEPTH; k++) begin
-          if (push[q] && write_pointer[q] == POINTER_WIDTH'(k)) begin
-            entry[q][k] <= push_payload;
-          end
-        end
         if (push[q]) begin
           write_pointer[q] <= (write_pointer[q] == LAST) ? '0 : write_pointer[q] + 1'b1;
         end
@@ -69,6 +64,40 @@ module voq #(
         full[q] <= &valid_next[q];
       end
       valid <= valid_next;
+    end
+  end
+
+  // entries
+  // Each slot loads on a clock of its own. The payload is forced to zero for every queue but the one
+  // pushed, so that the slots of the other queues see no change on their data inputs.
+  for (genvar q = 0; q < 8; q++) begin : g_queue
+    logic [33:0] queue_payload;
+
+    assign queue_payload = push_payload & {34{push[q]}};
+
+    for (genvar k = 0; k < VOQ_DEPTH; k++) begin : g_slot
+      logic        slot_push;
+      logic        entry_clk;
+      logic [33:0] value;
+
+      assign slot_push = push[q] && (write_pointer[q] == POINTER_WIDTH'(k));
+
+      clock_gate u_gate_entry (
+        .clk         (clk),
+        .enable      (slot_push),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          value <= '0;
+        end else begin
+          value <= queue_payload;
+        end
+      end
+
+      assign entry[q][k] = value;
     end
   end
 
