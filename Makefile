@@ -383,6 +383,36 @@ include formal/formal.mk
 
 # Unit bench of the band slice on the counterexamples of the band rule harness. Each stimulus must pass on the
 # RTL and fail on the copy whose queues never claim a half.
+# Enable duty of every clock gate in the sustained run, from the RTL with a counter bound into each gate
+GATE_ENABLES_BUILD ?= build/gate_enables
+.PHONY: gate-enables
+gate-enables: $(CELL_MODELS)
+	@mkdir -p $(GATE_ENABLES_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -DUNIT_DELAY= \
+	  --output-groups 4 --output-split-cfuncs 1000 -MAKEFLAGS "OPT_FAST=-O1 OPT_GLOBAL=-O1" -j $(PROBES_THREADS) \
+	  --top-module backprojector_tb -Mdir $(GATE_ENABLES_BUILD) -o bench -Itb \
+	  $(CELL_MODELS) $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v \
+	  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
+	  $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+	  $(RTL_FILES) tb/backprojector_tb_pkg.sv tb/gate_enable_count.sv tb/backprojector_tb.sv \
+	  > $(GATE_ENABLES_BUILD)/verilator.log 2>&1 || { tail -n 20 $(GATE_ENABLES_BUILD)/verilator.log; exit 1; }
+	$(GATE_ENABLES_BUILD)/bench +test=workload +period_ns=10 > $(GATE_ENABLES_BUILD)/workload.log 2>&1
+	$(PYTHON) scripts/gate_enables.py $(GATE_ENABLES_BUILD)/workload.log --netlist $(FLOW)/1_synth.v \
+	  --out $(GATE_ENABLES_BUILD)/gate_enables.tsv
+
+# The last gate-enables log with its pass line changed, and with one gate's count removed: both must fail
+.PHONY: gate-enables-selftest
+gate-enables-selftest:
+	@test -f $(GATE_ENABLES_BUILD)/workload.log || { echo "run make gate-enables first"; exit 1; }
+	@sed 's/^BENCH PASS$$/BENCH FAIL/' $(GATE_ENABLES_BUILD)/workload.log > $(GATE_ENABLES_BUILD)/failed.log
+	@grep -v 'u_voq.g_queue\[3\].g_slot\[1\].u_gate_entry' $(GATE_ENABLES_BUILD)/workload.log > $(GATE_ENABLES_BUILD)/missing.log
+	@for planted in failed missing; do \
+	  $(PYTHON) scripts/gate_enables.py $(GATE_ENABLES_BUILD)/$$planted.log --netlist $(FLOW)/1_synth.v \
+	    --out $(GATE_ENABLES_BUILD)/$$planted.tsv > $(GATE_ENABLES_BUILD)/$$planted.txt 2>&1 \
+	    && { echo "gate_enables.py passed the planted log $$planted"; exit 1; }; \
+	  grep '^FAIL' $(GATE_ENABLES_BUILD)/$$planted.txt; \
+	done; echo "gate_enables.py rejected both planted logs"
+
 BAND_UNIT_BUILD ?= build/band_unit
 BAND_UNIT_FILES := $(CELL_MODELS) $(KIT_REF)/sg13g2_stdcell/verilog/sg13g2_udp.v rtl/clock_gate.sv \
   $(KIT_REF)/sg13g2_sram/verilog/RM_IHPSG13_2P_1024x32_c2_bm_bist.v \
@@ -426,7 +456,7 @@ band-stimulus-tail: $(FORMAL_INPUTS)
 	$(PYTHON) scripts/band_trace.py $(FORMAL_BUILD)/mixed3/engine_0/trace.vcd tests/cases/band_queue_claims_tail.txt \
 	  --before $(FORMAL_BUILD)/mixed3_start/engine_0/trace0.vcd --lanes 3
 
-test: test-model test-islip test-probes test-band-unit test-bench
+test: test-model test-islip test-probes test-band-unit test-lockstep test-bench
 
 # Pin table of the integration notes, from the abstract that the design view writes
 pins: $(VIEWS)/backprojector.sdc
@@ -472,6 +502,8 @@ strap-drop-selftest:
 include model/murphi/model.mk
 include scripts/checks.mk
 include eco/fill.mk
+include scripts/power.mk
+include scripts/equiv.mk
 
 # Continuous integration: the tests, the flow through placement and its checks
 # The locked bench, its data and the limits against the specification's copies
