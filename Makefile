@@ -523,7 +523,8 @@ signoff-early: $(FLOW)/4_place.odb
 FINAL_CHECKS := CHECK_ODB=$(FLOW)/9_final.odb CHECK_SPEF=$(PARASITICS)/9_final_CORNER.spef
 signoff: views
 	@status=0; \
-	$(MAKE) --no-print-directory -k check-scan check-reset-x measure check-views-selftest static-inputs $(FINAL_CHECKS) || status=1; \
+	$(MAKE) --no-print-directory -k check-scan check-scan-capture check-scan-capture-selftest check-reset-x measure \
+	  check-views-selftest static-inputs idle-power $(FINAL_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(RECORD) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory strap-drop || status=1; \
 	$(MAKE) --no-print-directory signoff-fill || status=1; \

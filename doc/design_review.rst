@@ -135,3 +135,49 @@ by their plusargs (``test=NAME``).
      - moderate
      - Dispatch holds every ray aimed at a half that is not writable, including one that gives no update.
      - Murphi band model (``SKIP_HELD`` off); ``test=stalls`` with every ray skipped
+
+Release 2.0, which gates the clocks of the enabled register groups, was reviewed the same way from the
+requirements and its section of the plan. Rows P1 to P4 are its findings.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 28 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Test or run
+   * - P1
+     - The saving per gated flip-flop was overstated. With its gate off a flip-flop's clock is held low and its
+       master latch is open, so each change of D costs about 20 fJ. The queue slots sit on their lane's update
+       bus, which changes about 0.3 times per bit and cycle, and would give back about a third of their saving.
+     - moderate
+     - Groups are sized from release 1.2's sign-off power per instance and the measured enable duty, D-pin
+       energy included, before the RTL. Each queue's payload is forced to zero unless that queue is pushed,
+       which brings the slots' D activity from 0.257 to 0.042 changes per bit and cycle.
+     - ``make gate-duty``, ``make gate-enables`` and ``scripts/gate_sizing.py`` (sizing table in the clock
+       gating record); sign-off ``power`` of the gated netlist against it, by unit
+   * - P2
+     - With ``scan_en`` or ``test_mode`` on every gate's test enable, the gates are forced open through
+       capture. A stuck-at-0 on a queue slot's enable changes no captured value, so no scan pattern finds it.
+     - moderate
+     - Every gate's test enable is ``scan_en`` alone, the register file's two included. ``test_mode`` keeps
+       only the reset bypass.
+     - ``make check-scan`` (16 chains flush); ``make check-scan-capture-selftest`` fails the netlist with one
+       gate's enable tied to 0, and on release 1.2's wiring the same plant goes unseen
+   * - P3
+     - An enable from ``s_axis_tvalid`` or ``m_axis_tready`` would end on a gate's clock pin, which leads the
+       registers by 0.55 to 0.65 ns at slow, and the gate would count as a port register with an early clock.
+     - moderate
+     - No gate takes an enable from a port. The ingress beat buffer and the slice stream's output register stay
+       ungated.
+     - Sign-off ``clocks`` and ``slack`` at the port budgets; ``make measure`` for the spread
+   * - P4
+     - ``sg13g2_slgcp_1`` is an X1 cell. Driving eight flip-flops and their wire directly gives 150 to 200 ps of
+       clock slew at typical, over the limit.
+     - minor
+     - Every gate drives its group through at least one tree buffer. The clock tree stage adds a leaf buffer
+       wherever the tree builder left flip-flops on a gate's own net.
+     - Clock tree log (gates and leaf buffers counted); sign-off ``electrical`` on the final database
+

@@ -251,14 +251,17 @@ Pin                          Functional   Scan shift   Capture
 ``rst_n``, ``lite_rst_n``    as needed    1            as needed
 ============================ ============ ============ ============
 
-``test_mode`` opens every clock gate and bypasses the reset synchronizers. ``scan_out`` carries the last
-flip-flop of its chain in every mode, so it toggles in functional operation too.
+``scan_en`` opens every clock gate, so that every gated flip-flop shifts. In capture the gates follow their
+functional enables, so a pattern sees a gate whose enable is stuck. ``test_mode`` only bypasses the reset
+synchronizers. ``scan_out`` carries the last flip-flop of its chain in every mode, so it toggles in functional
+operation too.
 
 ``scan_en`` and ``test_mode`` are constants in both signed-off modes, so the models have no arcs for them
 and the chip's timing cannot see a late or early change. The chip must therefore guarantee the following.
 
 - Each is driven from a flip-flop or a pad, never from decoded logic, so that it cannot glitch. A glitch on
-  ``test_mode`` would open the clock gates and pass the reset pins straight to the flip-flops.
+  ``scan_en`` would open the clock gates and select the scan inputs, and one on ``test_mode`` would pass the
+  reset pins straight to the flip-flops.
 - Each changes only while ``clk`` and ``lite_clk`` are stopped, at least 2 ns after the last rising edge at
   the block's pins and at least 10 ns before the next one.
 

@@ -47,14 +47,19 @@ s_axil_rresp       out   2     OKAY (0) or SLVERR (2)
 s_axil_rvalid      out   1
 s_axil_rready      in    1
 irq                out   1     Interrupt, level, registered in the clk domain
-scan_en            in    1     Scan shift enable, 0 in functional mode
-test_mode          in    1     Test mode, 0 in functional mode
+scan_en            in    1     Scan shift enable, opens every clock gate, 0 in functional mode
+test_mode          in    1     Bypasses the reset synchronizers, 0 in functional mode
 scan_in            in    16    Scan chain inputs
 scan_out           out   16    Scan chain outputs, 0 until scan is inserted
 ================== ===== ===== =============================================================
 
 The stream ports and ``irq`` are timed on ``clk``, the ``s_axil_*`` ports on ``lite_clk``. Scan chains 0 to 14
 hold ``clk`` flip-flops and chain 15 holds the ``lite_clk`` flip-flops.
+
+In test, ``scan_en`` high shifts every chain and holds every clock gate open, so that each gated flip-flop
+shifts. With ``scan_en`` low the gates follow their functional enables, in capture as in functional mode, so a
+stuck enable shows in the unloaded chains. ``test_mode`` high passes ``rst_n`` and ``lite_rst_n`` straight to
+the flip-flops' resets and changes nothing else.
 
 Clocks
 ------

@@ -189,9 +189,45 @@ of the other domain's cycle, and the running domain could see a false request or
 
 Every flip-flop is an ``sg13g2_sdfrbpq_1`` scan flip-flop. Chains are stitched by placement, 15 chains on
 ``clk`` and one on ``lite_clk``, and no chain ends on the first stage of a synchronizer. Clock gates are
-``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with the test enable driven by ``scan_en`` or
-``test_mode``. In ``test_mode`` the reset synchronizers are bypassed, so scan controls every reset. The
-constraints have two modes, ``func`` and ``shift`` (both clocks at 20 MHz).
+``sg13g2_slgcp_1`` behind the ``clock_gate`` wrapper, with ``scan_en`` alone on the test enable, so that every
+gate is open in shift and follows its functional enable in capture. In ``test_mode`` the reset synchronizers
+are bypassed, so scan controls every reset, and ``test_mode`` does nothing else. The constraints have two
+modes, ``func`` and ``shift`` (both clocks at 20 MHz).
+
+Clock gating
+------------
+
+The kit has no enable flip-flop, so a register with a load enable would recirculate its value through a
+``mux2`` and take a clock edge every cycle. In release 1.2's sign-off power of the sustained workload, a
+flip-flop on ``clk`` that holds its value still draws 4.35 uW (``u_regfile.ack_rdata``), and the leaf clock
+buffers add 1.60 uW per flip-flop they drive. The clock network and the flip-flops were 76 of the 127.4 mW.
+We therefore gate every register group whose enable is off in most cycles, and its multiplexers go.
+
+A group gets a gate when it has at least 8 flip-flops on one enable, the enable comes from registers or short
+logic and never from a port, and the group lies outside the two one-cycle loops (the scheduler's request,
+grant, accept and pointer update, and each bank's forwarding compare, add and saturate). The ingress beat
+buffer (its push is the ``s_axis`` handshake) and the slice stream's output register (it follows
+``m_axis_tready``) therefore stay on the free clock, as do counters, pointers, valid bits and the banks' write
+history. The enable is timed at the gate's clock pin, which leads the group's flip-flops by the gate and at
+least one tree buffer below it, about 0.5 to 0.65 ns at the slow corner.
+
+A gated flip-flop saves its clock energy and its share of the leaf clock in every cycle with the enable off,
+and its multiplexer. It pays about 20 fJ for each change of D while its clock is held low, since the master
+latch is then open, and the gate costs 1.50 uW with its enable off (release 1.2's register file gates). For a
+group of n flip-flops with enable duty d, D activity a (changes per bit and cycle with the enable off) and k
+gates, the estimate is
+
+    saving = n (1 - d) (4.35 + 1.60) uW - n (1 - d) a 2.0 uW - k 1.50 uW + (removed multiplexers)
+
+The queue slots are the largest group: 96 slots of 34 bits, pushed in 3.5% of cycles each. Their data input is
+the lane's update bus, which changes 0.257 times per bit and cycle, so each queue's payload is ANDed with that
+queue's push, and the slots of the other queues then see 0.042 changes. Duties and activities come from the
+bench's sustained run (``make gate-duty`` on release 1.2's RTL, ``make gate-enables`` on the gated RTL), and
+``scripts/gate_sizing.py`` adds them up per group. The estimate is 33.9 mW, 18.5 mW of it in the queues, so
+the target of 10% below release 1.2 (114.6 mW) has margin. The table is in the clock gating record.
+
+207 new gates and the register file's 5 clock 7,971 of the 12,362 flip-flops. The gated flip-flops keep their
+asynchronous resets. The register file's two gates were already there; only their test enable changed.
 
 Floorplan
 ---------

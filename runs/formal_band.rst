@@ -16,6 +16,14 @@ level's OR of the claims. ``formal/band_harness.sv`` resets it in the first cycl
 freely and holds the property. The lanes are stand-ins, and everything ahead of them (ingress, filter,
 dispatch, register file, register port) is replaced by free inputs of band control.
 
+Since release 2.0 the queue slots and several bank and retire registers sit on gated clocks. The solver clocks
+every register in every step, so ``formal/ungate.py`` writes copies of ``voq.sv``, ``bank.sv`` and
+``retire.sv`` under ``build/formal/ungated/`` in which each gate is gone and its registers load under the
+gate's enable, which is what the gate does with ``scan_en`` low. The proofs and the weakened copies start from
+these. The script stops on a gate that clocks no block, on a block that it cannot rewrite and on a gated clock
+that is still used afterwards. On the gated RTL (2026-12-21) the proof passed in 19 s, the cover in 130 s,
+the weakened copy failed at step 61 as before, and the task without the bank pipelines' claims passed in 25 s.
+
 .. list-table:: Reductions and constraints
    :header-rows: 1
    :widths: 22 40 38
