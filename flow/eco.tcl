@@ -59,6 +59,32 @@ foreach entry $trim_plan {
 }
 puts "ECO: $trim_count clock trim stages ahead of [llength $trim_plan] subtrees"
 
+# Weak drivers of SRAM inputs
+# Sign-off reads the slow corner with 1.12 times the extracted capacitance, and a buf_1 that drives an SRAM
+# input over 200 um then passes the pin's slew limit of 0.595 ns (run 11: 0.622 ns at a B_DIN pin), while
+# repair here sees the nominal wire. Every buf_1 or buf_2 that drives an SRAM input from farther than 100 um
+# becomes a buf_4 in its place, ahead of the repair, so that hold repair sees the faster drivers.
+set driver_reach [expr {round(100.0 * $dbu)}]
+set strong [[ord::get_db] findMaster sg13g2_buf_4]
+set resized 0
+foreach macro [$block getInsts] {
+  if {[[$macro getMaster] getName] ne $sram_cell} continue
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    lassign [$iterm getAvgXY] found x y
+    foreach driver_pin [[$iterm getNet] getITerms] {
+      set driver [$driver_pin getInst]
+      if {![$driver_pin isOutputSignal] || ![regexp {^sg13g2_buf_[12]$} [[$driver getMaster] getName]]} continue
+      lassign [$driver_pin getAvgXY] found driver_x driver_y
+      if {abs($driver_x - $x) + abs($driver_y - $y) <= $driver_reach} continue
+      $driver setPlacementStatus PLACED
+      $driver swapMaster $strong
+      incr resized
+    }
+  }
+}
+puts "ECO: $resized SRAM input drivers resized to buf_4"
+
 repair_design -match_cell_footprint
 repair_timing -setup -setup_margin 0.02 -repair_tns 100 -skip_pin_swap -skip_buffer_removal \
   -match_cell_footprint -verbose
@@ -125,6 +151,32 @@ set round 0
 while {[check_antennas] && $round < 3} {
   repair_antennas sg13g2_antennanp -ratio_margin 10
   global_connect
+  detailed_route {*}$route_args
+  incr round
+}
+
+# Shorts left by the router
+# A net can stay shorted to a Metal5 strap through every iteration of the incremental route (run 11: one net
+# over the SRAM grid). The nets in the router's last violations lose their wires and are routed again.
+set round 0
+while {$round < 2 && [file exists $report_dir/8_eco_drc.rpt]} {
+  set stuck {}
+  set handle [open $report_dir/8_eco_drc.rpt]
+  foreach line [split [read $handle] \n] {
+    foreach {all name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set stuck $name $net }
+    }
+  }
+  close $handle
+  if {![dict size $stuck]} break
+  puts "ECO: [dict size $stuck] nets in router violations routed again: [dict keys $stuck]"
+  global_route -start_incremental
+  dict for {name net} $stuck {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  global_route -end_incremental
   detailed_route {*}$route_args
   incr round
 }
