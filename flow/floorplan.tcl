@@ -14,9 +14,8 @@ set dbu [$block getDbUnitsPerMicron]
 # ABC's buffers go now; repair_design buffers again after placement
 remove_buffers
 
-# Core size
-# Standard cells and macros fill 46% of the core, with every flop counted at the area of its scan twin.
-set target_utilization 0.46
+# Cell area, for the utilization report
+# Every flop is counted at the area of its scan twin.
 set scan_master [$db findMaster $scan_flop_cell]
 set scan_area [expr {[$scan_master getWidth] * [$scan_master getHeight] / double($dbu * $dbu)}]
 set cell_area 0.0
@@ -36,17 +35,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $target_utilization}]
 
-# The die is 3:2 with the long edge south. Its width steps by 10.08 um and its height by 6.72 um, so
-# that both stay exactly 3:2 and on the 0.48 um and 0.42 um track grids. The core ring needs 20 um
-# inside the die; the margin of 30.24 um gives it room and keeps the core on the same grids.
+# Outline
+# The outline was fixed at the RTL freeze of release 1.0, where standard cells and macros filled 46% of the
+# core, and every later release keeps it: a 3:2 die of 3,407.04 x 2,271.36 um with the long edge south.
+# Width and height are multiples of 10.08 and 6.72 um, so the die stays on the 0.48 um and 0.42 um track
+# grids. The core ring needs 20 um inside the die; the margin of 30.24 um gives it room and keeps the core on
+# the same grids.
+set target_utilization 0.46
 set die_margin 30.24
-set height_step 6.72
 set m $die_margin
-# (1.5 H - 2m)(H - 2m) = core area, solved for the die height H
-set die_height [expr {(5.0 * $m + sqrt(25.0 * $m * $m - 6.0 * (4.0 * $m * $m - $core_target))) / 3.0}]
-set die_height [expr {round($die_height / $height_step) * $height_step}]
+set die_height 2271.36
 set die_width [expr {1.5 * $die_height}]
 set core [list $m $m [expr {$die_width - $m}] [expr {$die_height - $m}]]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] -core_area $core -site CoreSite
