@@ -48,4 +48,10 @@ F1  2026-12-21 fill ECO on copies of run 8's final  fill ECO     +0.483 0.000  +
 10  2026-12-21 as for route, ECO; the fill ECO on   fill ECO     +0.483 0.000  +0.048  n/a  0   1,444,825 (48%)
                its final database, filled database
                as run F1's
+11  2026-12-21 d7616ed, 212 clock gates; outline   placement    +0.072 0.000  -0.458  n/a  n/a 1,277,583 (47%)
+               sized from the netlist (3,366.72 x
+               2,244.48 um, a fault)
+11  2026-12-21 as for placement                     clock tree   +0.115 0.000  +0.234  n/a  n/a 1,405,413 (49%)
+11  2026-12-21 as for placement                     global route -0.311 -3.141 +0.241  0    n/a 1,408,426 (49%)
+11  2026-12-21 as for placement                     route, ECO   +0.384 0.000  -0.005  n/a  2   1,409,058 (49%)
 === ========== ==================================== ============ ====== ====== ======= ==== === ====================

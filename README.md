@@ -10,6 +10,44 @@ of 3,407.04 x 2,271.36 um in IHP SG13G2 at 100 MHz, with eight `RM_IHPSG13_2P_10
 
 ![Metal2 (blue) and Metal3 (red) wires, dark, and their fill, light, over 150 x 100 um of logic, run 10](runs/run10_fill.png)
 
+## Release 2.0, in progress
+
+Release 2.0 gates the clocks of the register groups whose load enables are off in most cycles, for power and
+area, with the outline, pins, floorplan and function of release 1.2. It is not released: the RTL and its
+checks are done, and the first layout (run 11, `runs/run11.rst`) gave its power figures but failed sign-off on
+faults of the flow, which are fixed in the flow and not yet rebuilt. No release 2.0 commit exists yet.
+
+- 207 new clock gates and the register file's 5 clock 7,971 of the 12,362 flip-flops, and the recirculation
+  multiplexers of those groups are gone (`doc/plan.rst`, Clock gating). Every gate's test enable is `scan_en`
+  alone and `test_mode` only bypasses the reset synchronizers, so that capture sees a stuck enable.
+- The ports equal release 1.2's RTL in every cycle of all 12 bench runs (`make test-lockstep`, in `make test`),
+  with exactly 12,256 line cycles and 0.856 grants per lane.
+- The two-entry output buffer is one module (`rtl/two_entry_buffer.sv`). The bank pipelines' half claims stay,
+  since without them the slice stream moves by a cycle in five bench runs (`runs/run11.rst`).
+
+| Figure | Target | Release 1.2 (run 10) | Run 11 | Source |
+|---|---|---|---|---|
+| Power, sustained workload, typ | at most 114.6 mW | 127.4 mW | 99.5 mW | sign-off `power` |
+| Clock network, flip-flops, logic, SRAMs | reported | 27.3, 48.6, 10.5, 41.0 mW | see `runs/run11.rst` by part | sign-off `power` |
+| Power with the engine idle (2,000 cycles after configuration) | reported | 76.8 mW | 37.0 mW | `make idle-power` |
+| Line cycles, grants per lane | exactly 12,256 and 0.856 | 12,256, 0.856 | 12,256, 0.856 | bench `test=workload` |
+| Ports against release 1.2's RTL | equal in every cycle | - | equal, 12 of 12 runs | `make test-lockstep` |
+| Clock gates, flip-flops | reported | 5, 12,365 | 212, 12,363 | synthesis |
+| Cells and buffers by unit | reported | 51,945 and 3,103 | 48,652 and 2,484 | synthesis |
+| Cell area, flip-flops as scan flip-flops | reported | 1,283,672 um2 | 1,206,454 um2 | floorplan stage |
+| Utilization at the floorplan in the fixed outline | reported | 46.0% | 44.9% | floorplan stage (run 12) |
+| Setup, hold (func, slow; fast hold) | met | +0.508, +0.291, +0.067 ns | met, 39 of 39 | sign-off `slack` |
+| clk spread at slow and fast | at most 0.5 ns | 0.419, 0.214 ns | 0.375, 0.195 ns | `make measure` |
+| lite_clk against clk | within 0.15 ns | -0.052, -0.037 ns | +0.451, +0.157 ns (missed) | `make measure` |
+| Grant-to-write latency | at most 7 cycles | 6 | 6 | `make measure` |
+| Scan shift, scan capture | every chain flushes; a stuck enable fails capture | flushes; not checked | flushes; 124 bits differ with one enable stuck | `make check-scan`, `make check-scan-capture-selftest` |
+| Sign-off of both configurations, release run | SIGNOFF PASS | PASS | failed on run 11's database (SRAM input slew, one short) | `signoff run` |
+
+Open in release 2.0: a clean `make signoff` with the fixed outline and the ECO's two new repairs, then the fill
+ECO on the new database, both sign-off configurations and the release run; the balance of `lite_clk` against
+the gated `clk` tree, which the tree stage makes on placement estimates and which run 11 missed by 0.30 ns; the
+updated integration notes' figures.
+
 ## Release 1.2
 
 Release 1.2 is commit ba4f1b1. Run 10 built it with `make signoff THREADS=8 RECORD="-j 6 --record"`
@@ -143,9 +181,15 @@ Open, each with its figure in `runs/`:
   sums (`doc/integration.rst`).
 - The timing models are exact at the drivers and loads of the port budgets. At other loads the outputs follow
   the port buffers' derated slopes, which were not compared with the block.
-- Scan capture is neither timed nor simulated, and no test patterns exist.
-- The two-entry output buffer is written twice, in `rtl/ingress.sv` and `rtl/ramp_filter.sv`, found after the
-  freeze and left, since it changes no function or figure. The flow repeats two short passages (the antenna
+- Scan capture is simulated for one pattern (`make check-scan-capture`), not timed at speed, and no test
+  patterns exist.
+- The lockstep comparison sees only what reaches a port in the 12 bench runs, with `scan_en` and `test_mode`
+  held at 0.
+- `duplicates` lists, among others, the gated-register pattern repeated in `rtl/voq.sv`, `rtl/retire.sv` and
+  `rtl/two_entry_buffer.sv`, the buffer walk of `scripts/check_scan_capture.py` beside the one of
+  `scripts/check_scan_shift.py`, the compile recipe of `make gate-enables` beside that of `make test-probes`,
+  and the port lists of the lockstep checker and the duty probe, which follow the RTL's.
+- The flow repeats two short passages (the antenna
   loop in `flow/drt.tcl` and `flow/eco.tcl`, the move to an SRAM pin edge in `flow/place.tcl` and
   `flow/eco.tcl`), left since both files are stage inputs of the signed-off runs. `eco/gds.py` repeats the
   streaming steps of `flow/gds.py`, which is a stage input of the released database and offers no function to
@@ -157,7 +201,7 @@ Open, each with its figure in `runs/`:
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking testbench, the unit benches of the scheduler and the band slice, and the RTL checkers |
+| `tb/` | self-checking testbench, the unit benches of the scheduler and the band slice, the RTL checkers, the lockstep checker against release 1.2 and the enable counters for the gate sizing |
 | `formal/` | SymbiYosys harness of the band rule, with the band slice and its stand-ins for lanes and SRAM |
 | `model/` | bit-exact Python reference model, cycle model, Murphi models |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and the constraints by mode |
@@ -180,8 +224,8 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs the model tests, the scheduler's unit bench, the bench with the RTL checkers, the band slice's unit
-bench, `signoff run signoff/backprojector.toml --only lock,design,bench,coverage,mutants`, the self-tests of the
+It runs `signoff lock`, the model tests, the scheduler's unit bench, the bench with the RTL checkers, the band
+slice's unit bench, the lockstep comparison with release 1.2's RTL, `signoff run signoff/backprojector.toml --only lock,design,bench,coverage,mutants`, the self-tests of the
 pin table and the strap-drop estimate, the flow through placement with its checks, and `signoff run --early` on the
 placed database. It took 20 minutes on 8 threads in a local run on a clean clone of commit ba4f1b1 (release
 1.2) with an empty HOME (2026-12-21, 19 min 47 s), while the release's sign-off run went on beside it.
