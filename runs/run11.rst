@@ -161,8 +161,12 @@ On run 11's final database: ``make check-scan`` flushed all 16 chains; ``make ch
 1.2's wiring the same kind of plant on a register file gate changed no bit); ``make check-reset-x`` passed.
 ``make measure``: ``clk`` spread 0.375 ns slow and 0.195 ns fast, grant-to-write latency 6, but ``lite_clk``
 arrives 0.451 ns (slow) and 0.157 ns (fast) after the mean ``clk`` arrival, against 0.15 ns. The tree stage
-balanced the two trees on placement estimates (``clk`` 2.988 ns, ``lite_clk`` 3.003 ns at slow), and on the
-final parasitics the mean ``clk`` arrival is 2.638 ns. The views' read-back passed in both modes at three
+balanced the two trees on placement estimates. Measured without derates at slow (mean over the flip-flops of
+each clock), ``clk`` went from 3.014 ns at the tree stage to 2.613 ns on the routed parasitics, and ``lite_clk``
+from 3.023 to 3.078 ns. On release 1.2's databases both fell by about 0.29 ns (``clk`` 2.947 to 2.661 ns,
+``lite_clk`` 2.899 to 2.609 ns), so the gated tree is not the cause by itself: in run 11 the ``lite_clk`` delay
+chain, whose ``buf_8`` stages stand 400 um apart, got slower on its routed wires in the smaller outline. Gated
+and free flip-flops of ``clk`` moved alike (final means 2.635 and 2.643 ns). The views' read-back passed in both modes at three
 corners. ``check-views-selftest`` and ``static-inputs`` were stopped unfinished when a changed flow script made
 them rebuild the ECO stage.
 
