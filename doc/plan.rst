@@ -299,7 +299,10 @@ total                                  51,945  12,365     31,000 to 37,000
 The flip-flop count lies inside the plan's range, and the cells per flip-flop above it. The kit has no enable
 flip-flop, so every register with an enable carries a multiplexer, and the banks' exact forwarding needs
 registered copies of the value and address at every pipeline stage. The planned size is therefore corrected to
-about 52,000 cells rather than the design cut to fit it.
+about 52,000 cells rather than the design cut to fit it. Release 2.0's clock gates take most of those multiplexers
+out: its synthesis (run 11) has 48,652 cells and 2,484 buffers, 12,363 flip-flops and 212 clock gates, and the
+final netlist 4,970 ``mux2_1`` against release 1.2's 9,674. The outline stays release 1.0's, so utilization at
+the floorplan falls from 46.0% to 44.9%.
 
 Cell area is 1.13 mm2 as synthesized and 1.28 mm2 with every flip-flop counted as a scan flip-flop, against the
 plan's 0.87 to 1.17 mm2, and with 2.11 mm2 of SRAM a core of 3,346.6 x 2,207.5 um gives 46% utilization. The die adds a 30 um margin on every
