@@ -227,8 +227,8 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff lock`, the model tests, the scheduler's unit bench, the bench with the RTL checkers, the band
 slice's unit bench, the lockstep comparison with release 1.2's RTL, `signoff run signoff/backprojector.toml --only lock,design,bench,coverage,mutants`, the self-tests of the
 pin table and the strap-drop estimate, the flow through placement with its checks, and `signoff run --early` on the
-placed database. A local run on a clean clone of commit 7c1f25a with an empty HOME passed in 40 min 42 s on 8
-threads (2026-12-21 from 16:55), with run 11's sign-off and run 12's flow beside it; on release 1.2, without the
+placed database. A local run on a clean clone of commit 046718d with an empty HOME passed in 38 min 52 s on 8
+threads (2026-12-21 from 17:39), with run 11's sign-off and run 12's flow beside it; on release 1.2, without the
 lockstep comparison and on a quieter machine, it took 19 min 47 s.
 
 `make place`, `make grt`, `make route` and `make views` build the flow's stages in turn; each stage reruns only
