@@ -178,3 +178,8 @@ Open
 - Sign-off's DRC, mutants and goals had not ended when this record was written; goals must fail on the die
   area.
 - Nothing of release 2.0's fill ECO, its views or its sign-off has run.
+- Run 12 (commit 97cc003, the fixed outline and the ECO's repairs, from the floorplan, 2026-12-21 from 17:27)
+  reached global route with 0 overflow and -0.468 ns (TNS -0.789 ns) on three paths of the filter's multiply,
+  from the product stage to the term stage. Both ends sit behind gates of their own, and the launching
+  subtree arrives 0.33 ns after the capturing one. Its tree stage left ``lite_clk`` 0.150 ns after ``clk`` at
+  slow on placement estimates. Its detailed route was running when this record was written.

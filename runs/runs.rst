@@ -54,4 +54,8 @@ F1  2026-12-21 fill ECO on copies of run 8's final  fill ECO     +0.483 0.000  +
 11  2026-12-21 as for placement                     clock tree   +0.115 0.000  +0.234  n/a  n/a 1,405,413 (49%)
 11  2026-12-21 as for placement                     global route -0.311 -3.141 +0.241  0    n/a 1,408,426 (49%)
 11  2026-12-21 as for placement                     route, ECO   +0.384 0.000  -0.005  n/a  2   1,409,058 (49%)
+12  2026-12-21 97cc003, outline fixed at release    placement    -0.231 -0.399 -0.472  n/a  n/a 1,278,189 (46%)
+               1.0's, ECO fixes of e7fe71f
+12  2026-12-21 as for placement                     clock tree   +0.071 0.000  +0.166  n/a  n/a 1,405,864 (48%)
+12  2026-12-21 as for placement                     global route -0.468 -0.789 +0.177  0    n/a 1,412,238 (48%)
 === ========== ==================================== ============ ====== ====== ======= ==== === ====================
