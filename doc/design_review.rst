@@ -45,8 +45,9 @@ by their plusargs (``test=NAME``).
      - After ``rst_n`` alone the slave still held its request toggle and the core, with its acknowledge reset,
        performed the last write again. ``lite_rst_n`` alone was the mirror case.
      - serious
-     - Both ends of every handshake are cleared by either reset, and the slave holds its ready outputs low while
-       either side is in reset.
+     - Both ends of every handshake are cleared by either reset. The slave's ready outputs are low while the
+       slave is in reset, and from at most four ``clk`` cycles after ``rst_n`` falls until the core's reset ends
+       (row S8).
      - ``test=reset_core``, ``test=reset_lite``
    * - R5
      - Routing by beat count never realigned. After ``rst_n`` in beat 70 of a line, every later view was 26
