@@ -252,8 +252,8 @@ It runs `signoff lock`, the model tests, the scheduler's unit bench, the bench w
 slice's unit bench, the register port's unit bench with skewed reset releases (`make test-lite-reset`), the
 lockstep comparison with release 1.2's RTL, `signoff run signoff/backprojector.toml --only lock,design,bench,coverage,mutants`, the self-tests of the
 pin table and the strap-drop estimate, the flow through placement with its checks, and `signoff run --early` on the
-placed database. A local run on a clean clone of commit b7cbf15 with an empty HOME passed in 19 min 56 s on 8 threads
-(2026-12-22 from 05:10, beside nothing else); the commits after it change only the run record and this line.
+placed database. A local run on a clean clone of commit b85280f with an empty HOME passed in 34 min 35 s on 8 threads
+(2026-12-22 from 06:22, beside nothing else, on a newly set-up machine); the commit after it changes only this line.
 
 `make place`, `make grt`, `make route` and `make views` build the flow's stages in turn; each stage reruns only
 when the content of its inputs changes. `make views` also writes the chip's constraint files and reads every
