@@ -349,7 +349,8 @@ module backprojector_tb;
       read_response_fire = s_axil_rvalid && s_axil_rready;
       blocked = port_blocked();
 
-      // ready low while either side is in reset, and an offered access taken at the first edge allowed
+      // ready low in the slave's reset and from four clk cycles after rst_n falls until the core's reset ends,
+      // and an offered access taken at the first edge allowed
       if (blocked && (s_axil_awready || s_axil_wready || s_axil_arready)) begin
         error($sformatf("register port ready (aw %0d w %0d ar %0d) before a reset allows it (%s)", s_axil_awready,
                         s_axil_wready, s_axil_arready, reset_edges()));
