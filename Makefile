@@ -35,9 +35,10 @@ PDN_INPUTS := $(FLOW)/2_floorplan.odb $(OPEN) flow/pdn.tcl
 PLACE_INPUTS := $(FLOW)/3_pdn.odb $(OPEN) $(SDC) flow/place.tcl flow/scan_chains.tcl flow/clock_source.tcl
 LOAD := $(OPEN) $(SDC) flow/load.tcl flow/report.tcl
 CTS_INPUTS := $(FLOW)/4_place.odb $(OPEN) $(SDC) flow/report.tcl flow/cts.tcl
-GRT_INPUTS := $(FLOW)/5_cts.odb $(LOAD) flow/routing.tcl flow/grt.tcl
+GRT_INPUTS := $(FLOW)/5_cts.odb $(LOAD) flow/routing.tcl flow/macro_diodes.tcl flow/grt.tcl
 ROUTE_INPUTS := $(FLOW)/6_grt.odb $(LOAD) flow/routing.tcl flow/drt.tcl
-ECO_INPUTS := $(FLOW)/7_route.odb $(PARASITICS)/7_route_slow.spef $(LOAD) flow/routing.tcl flow/clock_trim.tcl flow/eco.tcl
+ECO_INPUTS := $(FLOW)/7_route.odb $(PARASITICS)/7_route_slow.spef $(LOAD) flow/routing.tcl flow/clock_trim.tcl \
+  flow/macro_diodes.tcl flow/eco.tcl
 FINAL_INPUTS := $(FLOW)/8_eco.odb $(OPEN) flow/finish.tcl
 
 # A stamp holds the checksums of a stage's inputs and is rewritten only when they change, so a stage
@@ -539,7 +540,8 @@ include scripts/equiv.mk
 lock:
 	signoff lock
 
-ci: lock test check-floorplan-selftest pins-selftest strap-drop-selftest place check-place check-floorplan signoff-early
+ci: lock test check-floorplan-selftest pins-selftest strap-drop-selftest place check-place check-floorplan signoff-early \
+  check-macro-diodes-selftest check-antenna-gds-selftest
 
 # Sign-off's constraint and tap checks on the placed database
 signoff-early: $(FLOW)/4_place.odb
@@ -552,7 +554,8 @@ FINAL_CHECKS := CHECK_ODB=$(FLOW)/9_final.odb CHECK_SPEF=$(PARASITICS)/9_final_C
 signoff: views
 	@status=0; \
 	$(MAKE) --no-print-directory -k check-scan check-scan-capture check-scan-capture-selftest check-reset-x measure \
-	  check-views-selftest static-inputs idle-power $(FINAL_CHECKS) || status=1; \
+	  check-views-selftest static-inputs idle-power check-macro-diodes check-antenna-gds check-antenna-gds-selftest \
+	  $(FINAL_CHECKS) || status=1; \
 	signoff run $(SIGNOFF_CONFIG) $(RECORD) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) --no-print-directory strap-drop || status=1; \
 	$(MAKE) --no-print-directory signoff-fill || status=1; \

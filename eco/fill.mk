@@ -99,7 +99,8 @@ signoff-fill: fill-views
 	@status=0; \
 	$(MAKE) --no-print-directory -k check-fill-time check-density check-density-selftest check-fill-cover-selftest \
 	  fill-timing || status=1; \
-	$(MAKE) --no-print-directory -k check-scan check-reset-x measure CHECKS=build/checks/fill \
-	  CHECK_ODB=$(FLOW)/10_fill.odb CHECK_SPEF=$(PARASITICS)/10_fill_CORNER.spef || status=1; \
+	$(MAKE) --no-print-directory -k check-scan check-reset-x measure check-macro-diodes check-antenna-gds \
+	  CHECKS=build/checks/fill CHECK_ODB=$(FLOW)/10_fill.odb CHECK_SPEF=$(PARASITICS)/10_fill_CORNER.spef \
+	  ANTENNA_GDS=$(FLOW)/10_fill.gds || status=1; \
 	signoff run $(FILL_CONFIG) $(RECORD) --out $(SIGNOFF_OUT)/fill || status=1; \
 	exit $$status

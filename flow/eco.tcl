@@ -222,6 +222,11 @@ foreach macro [$block getInsts] {
 }
 puts "ECO: $moved delay cells moved to their SRAM pins"
 
+# A diode of its own for each gate that repair put on an SRAM output's net (flow/macro_diodes.tcl). The new
+# diodes are legalized with the other new cells below, and their nets routed again.
+source flow/macro_diodes.tcl
+macro_diodes $block macro_diode_eco
+
 # Cells that repair resized keep their lock, and a larger size in the same footprint class overlaps its
 # neighbour (run 13: two nor4_1 made nor4_2 left the router shorts at both that it could not clear), so they
 # are legalized too.

@@ -83,3 +83,42 @@ measure-selftest: $(CHECKS)/measure/floorplan.json
 	for fault in "^clk tree " "^lite_clk tree " "^utilization at the floorplan " "^grant-to-write latency \(1 banks\) +8 cycles "; do \
 	  grep -E "$$fault" $(CHECKS)/measure_selftest.log | grep -q "FAIL$$" || { echo "missed: $$fault"; exit 1; }; \
 	done; echo "measure_targets.py rejected the bad inputs"
+
+# Antenna diodes at the SRAMs (flow/macro_diodes.tcl): every SRAM input and every gate that an SRAM output
+# drives has one of its own beside it. The selftest reads the placed database, which has none.
+.PHONY: check-macro-diodes check-macro-diodes-selftest
+check-macro-diodes:
+	@mkdir -p $(CHECKS)
+	ODB=$(CHECK_ODB) $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/check_macro_diodes.tcl \
+	  > $(CHECKS)/macro_diodes.log 2>&1; status=$$?; grep -v "^\[INFO" $(CHECKS)/macro_diodes.log; \
+	  grep -q "^DIODE CHECK PASSED" $(CHECKS)/macro_diodes.log && [ $$status -eq 0 ]
+
+check-macro-diodes-selftest: $(FLOW)/4_place.odb
+	@mkdir -p $(CHECKS)
+	@ODB=$(FLOW)/4_place.odb $(OPENROAD) -no_splash -no_init -threads 1 -exit scripts/check_macro_diodes.tcl \
+	  > $(CHECKS)/macro_diodes_selftest.log 2>&1; status=$$?; grep -v "^\[INFO" $(CHECKS)/macro_diodes_selftest.log; \
+	if [ $$status -eq 0 ]; then echo "check_macro_diodes.tcl passed the placed database"; exit 1; fi; \
+	grep -qE "^DIODE CHECK FAILED: [0-9]+ pins without a diode" $(CHECKS)/macro_diodes_selftest.log \
+	  || { echo "missed: pins without a diode"; exit 1; }; \
+	echo "check_macro_diodes.tcl rejected the placed database"
+
+# Antenna ratios of a GDS, each layer counting a driver or diode only once that layer joins it to the gate
+# (scripts/check_antenna_gds.py). It takes half an hour or more on the block. The selftest plants a gate on a
+# long Metal2 wire that meets its driver only on Metal3, which the kit's own deck passes.
+ANTENNA_GDS ?= $(FLOW)/9_final.gds
+ANTENNA_THREADS ?= 4
+.PHONY: check-antenna-gds check-antenna-gds-selftest
+check-antenna-gds:
+	$(PYTHON_EXE) scripts/check_antenna_gds.py --gds $(ANTENNA_GDS) --top backprojector \
+	  --work $(CHECKS)/antenna_$(notdir $(basename $(ANTENNA_GDS))) --threads $(ANTENNA_THREADS)
+
+check-antenna-gds-selftest:
+	@mkdir -p $(CHECKS)/antenna_selftest
+	@$(PYTHON_EXE) scripts/check_antenna_gds.py --plant $(CHECKS)/antenna_selftest/plant.gds --work $(CHECKS)/antenna_selftest
+	@$(PYTHON_EXE) scripts/check_antenna_gds.py --gds $(CHECKS)/antenna_selftest/plant.gds --top antenna_plant \
+	  --work $(CHECKS)/antenna_selftest --threads 1 > $(CHECKS)/antenna_selftest.log 2>&1; \
+	status=$$?; cat $(CHECKS)/antenna_selftest.log; \
+	if [ $$status -eq 0 ]; then echo "check_antenna_gds.py passed the planted gate"; exit 1; fi; \
+	grep -qE "^  gate \(10\.71, (0\.96|2\.63)\): Ant\.b_Metal2, cumulative ratio 331\.5" $(CHECKS)/antenna_selftest.log \
+	  || { echo "missed: the planted gate at Metal2"; exit 1; }; \
+	echo "check_antenna_gds.py rejected the planted gate"
