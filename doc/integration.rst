@@ -419,6 +419,11 @@ rest on assumptions that the chip should know about.
   (``runs/views_readback.rst``) at the drivers and loads of the port budgets. At other drivers and loads
   they rest on the chip's lumped view of the input nets and on the port buffers' slopes.
 - The 0.1 ns skew between the clock pins and the antenna ratios of nets that cross the block edge can only be
-  checked on the chip. The global Activ and TopMetal2 densities are the chip's sums.
+  checked on the chip.
+- Inside the block, release 1.2's GDS was checked for antennas by ``check_antennas`` and the kit's deck only.
+  Neither sees the SRAMs' own gates and wires, and the kit's deck takes a gate as protected on every layer once
+  its net reaches a driver on any. The same flow on later RTL broke the ratio on two SRAM address inputs when
+  measured with those counted (``make check-antenna-gds``), so release 1.2's GDS may hold such nets. The flow
+  on main places a diode beside every SRAM input and every gate that an SRAM output drives. The global Activ and TopMetal2 densities are the chip's sums.
 - The floating fill's effect on timing was bounded with the fill grounded, and not extracted. LVS compared
   the block without its fill; sign-off's routing check found no fill shape touching a net.

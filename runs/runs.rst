@@ -64,4 +64,9 @@ F1  2026-12-21 fill ECO on copies of run 8's final  fill ECO     +0.483 0.000  +
 13  2026-12-22 as for placement                     clock tree   +0.072 0.000  +0.149  n/a  n/a 1,409,439 (48%)
 13  2026-12-22 as for placement                     global route -0.214 -0.329 +0.179  0    n/a 1,414,204 (48%)
 13  2026-12-22 as for placement                     route, ECO   +0.375 0.000  +0.119  n/a  0   1,414,710 (48%)
+14  2026-12-22 90741f5 as run 13; flow of           placement    -0.377 -0.806 -0.393  n/a  n/a 1,277,871 (46%)
+               6d95180 (diodes at the SRAMs' pins)
+14  2026-12-22 as for placement                     clock tree   +0.072 0.000  +0.149  n/a  n/a 1,409,439 (48%)
+14  2026-12-22 as for placement                     global route -0.209 -0.309 +0.249  0    n/a 1,429,359 (48%)
+14  2026-12-22 as for placement                     route, ECO   +0.290 0.000  +0.122  n/a  0   1,429,811 (48%)
 === ========== ==================================== ============ ====== ====== ======= ==== === ====================

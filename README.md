@@ -15,9 +15,12 @@ of 3,407.04 x 2,271.36 um in IHP SG13G2 at 100 MHz, with eight `RM_IHPSG13_2P_10
 Release 2.0 gates the clocks of the register groups whose load enables are off in most cycles, for power and
 area, with the outline, pins, floorplan and function of release 1.2. It is not released. Run 13
 (`runs/run13.rst`, 2026-12-22) laid out the gated RTL, with the register port fix below, in release 1.0's
-outline, and `signoff run signoff/backprojector.toml` passed on it. The fill ECO, its sign-off configuration,
-the release run and the integration notes' figures have not been run or updated for it, and no release 2.0
-commit exists yet.
+outline, and `signoff run signoff/backprojector.toml` passed on it. Run 14 (`runs/run14.rst`, the same day)
+laid the same RTL out again with an antenna diode beside every SRAM pin and every gate behind an SRAM output,
+and `signoff run signoff/backprojector.toml` passed on it; the fill ECO ran on its database and its filled GDS was
+measured for antennas, and the sign-off of `signoff/backprojector_fill.toml` on it had not ended at this commit.
+The release run and the integration notes' figures have not been run or updated for it, and no release
+2.0 commit exists yet.
 
 - 207 new clock gates and the register file's 5 clock 7,971 of the 12,362 flip-flops, and the recirculation
   multiplexers of those groups are gone (`doc/plan.rst`, Clock gating). Every gate's test enable is `scan_en`
@@ -33,28 +36,39 @@ commit exists yet.
   since without them the slice stream moves by a cycle in five bench runs (`runs/run11.rst`).
 - The ECO balances `lite_clk` against `clk` on the routed database (run 13: 0.223 and 0.055 ns late before,
   +0.080 and +0.015 ns after), and legalizes cells that its repair resized.
+- Every SRAM input and every cell input that an SRAM output drives has an antenna diode of its own beside it
+  (`flow/macro_diodes.tcl`; 2,784 diodes, `make check-macro-diodes`). In the process a driver protects a gate
+  only from the metal layer that joins them, and `check_antennas` does not see the SRAMs' own gates and wires,
+  which take up to 41% of the limit; without the diodes a layout of commit ec1adf1 broke the ratio on two SRAM
+  address inputs (257 and 244 against 200, on Metal3). Run 14 (`runs/run14.rst`) laid run 13's RTL out with
+  them and measured its GDS with `make check-antenna-gds`, which counts the SRAMs' gates and wires and each
+  diffusion only from the layer that joins it: no SRAM pin and no gate behind an SRAM output over 200, and four
+  other cell inputs from 200.5 to 202.4, where up to 220 stands (the deck measures the drawn layout, which reads
+  up to about a tenth above the technology LEF's model; the worst of the four reads 179.8 in `check_antennas`).
 
-| Figure | Target | Release 1.2 (run 10) | Run 13 | Source |
-|---|---|---|---|---|
-| Power, sustained workload, typ | at most 114.6 mW | 127.4 mW | 99.7 mW | sign-off `power` |
-| Clock network, flip-flops, logic, SRAMs | reported | 27.3, 48.6, 10.5, 41.0 mW | 19.9, 28.9, 9.8, 41.0 mW | sign-off `power` |
-| Power with the engine idle (2,000 cycles after configuration) | reported | 76.8 mW | 37.0 mW | `make idle-power` |
-| Line cycles, grants per lane | exactly 12,256 and 0.856 | 12,256, 0.856 | 12,256, 0.856 | bench `test=workload` |
-| Ports against release 1.2's RTL | equal in every cycle | - | equal, 12 of 12 runs | `make test-lockstep` |
-| Clock gates, flip-flops | reported | 5, 12,365 | 212, 12,363 | synthesis |
-| Cells and buffers by unit | reported | 51,945 and 3,103 | 48,652 and 2,484 | synthesis |
-| Cell area, flip-flops as scan flip-flops | reported | 1,283,672 um2 | 1,206,454 um2 | floorplan stage (run 11) |
-| Utilization at the floorplan in the fixed outline | reported | 46.0% | 44.9% | `make measure` |
-| Setup, hold (func, slow; fast hold) | met | +0.508, +0.291, +0.067 ns | +0.615, +0.051, +0.032 ns | sign-off `slack` |
-| clk spread at slow and fast | at most 0.5 ns | 0.419, 0.214 ns | 0.372, 0.188 ns | `make measure` |
-| lite_clk against clk | within 0.15 ns | -0.052, -0.037 ns | +0.080, +0.015 ns | `make measure` |
-| Grant-to-write latency | at most 7 cycles | 6 | 6 | `make measure` |
-| Scan shift, scan capture | every chain flushes; a stuck enable fails capture | flushes; not checked | flushes; 142 bits differ with one enable stuck | `make check-scan`, `make check-scan-capture-selftest` |
-| Sign-off of `signoff/backprojector.toml` | SIGNOFF PASS | PASS | SIGNOFF PASS, 29 passed, DRC with the extra decks clean | `signoff run` |
-| Fill ECO, its sign-off, release run | SIGNOFF PASS, nothing open | PASS | not run | `make signoff-fill`, `signoff run --release` |
+| Figure | Target | Release 1.2 (run 10) | Run 13 | Run 14 | Source |
+|---|---|---|---|---|---|
+| Power, sustained workload, typ | at most 114.6 mW | 127.4 mW | 99.7 mW | 99.6 mW | sign-off `power` |
+| Clock network, flip-flops, logic, SRAMs | reported | 27.3, 48.6, 10.5, 41.0 mW | 19.9, 28.9, 9.8, 41.0 mW | 19.9, 28.9, 9.8, 41.0 mW | sign-off `power` |
+| Power with the engine idle (2,000 cycles after configuration) | reported | 76.8 mW | 37.0 mW | 36.9 mW | `make idle-power` |
+| Line cycles, grants per lane | exactly 12,256 and 0.856 | 12,256, 0.856 | 12,256, 0.856 | 12,256, 0.856 | bench `test=workload` |
+| Ports against release 1.2's RTL | equal in every cycle | - | equal, 12 of 12 runs | RTL of run 13, not run again | `make test-lockstep` |
+| Clock gates, flip-flops | reported | 5, 12,365 | 212, 12,363 | as run 13 (same synthesis) | synthesis |
+| Cells and buffers by unit | reported | 51,945 and 3,103 | 48,652 and 2,484 | as run 13 (same synthesis) | synthesis |
+| Cell area, flip-flops as scan flip-flops | reported | 1,283,672 um2 | 1,206,454 um2 | as run 13 | floorplan stage (run 11) |
+| Utilization at the floorplan in the fixed outline | reported | 46.0% | 44.9% | 44.9% | `make measure` |
+| Setup, hold (func, slow; fast hold) | met | +0.508, +0.291, +0.067 ns | +0.615, +0.051, +0.032 ns | +0.526, +0.093, +0.045 ns | sign-off `slack` |
+| clk spread at slow and fast | at most 0.5 ns | 0.419, 0.214 ns | 0.372, 0.188 ns | 0.403, 0.167 ns | `make measure` |
+| lite_clk against clk | within 0.15 ns | -0.052, -0.037 ns | +0.080, +0.015 ns | +0.055, +0.001 ns | `make measure` |
+| Grant-to-write latency | at most 7 cycles | 6 | 6 | 6 | `make measure` |
+| Scan shift, scan capture | every chain flushes; a stuck enable fails capture | flushes; not checked | flushes; 142 bits differ with one enable stuck | flushes; 142 bits differ with one enable stuck | `make check-scan`, `make check-scan-capture-selftest` |
+| Sign-off of `signoff/backprojector.toml` | SIGNOFF PASS | PASS | SIGNOFF PASS, 29 passed, DRC with the extra decks clean | SIGNOFF PASS, 29 passed, DRC with the extra decks clean | `signoff run` |
+| Fill ECO, its sign-off, release run | SIGNOFF PASS, nothing open | PASS | not run | fill ECO run and its GDS measured for antennas; sign-off running | `make signoff-fill`, `signoff run --release` |
+| Diodes at the SRAM inputs and at the gates behind SRAM outputs | one beside each pin | none | none | 2,784 of 2,784 pins | `make check-macro-diodes` |
+| Antennas of the GDS, SRAMs' gates and wires counted, each diffusion from the layer that joins it | at most 200; up to 220 stands | not measured | not measured (a layout of commit ec1adf1: 257 and 244 at two SRAM address inputs) | none over 220; four cell inputs at 200.5 to 202.4, none at an SRAM; the same on the filled GDS | `make check-antenna-gds` |
 
-Open in release 2.0: the fill ECO on run 13's database, its targets and sign-off configuration, the release
-run, and the integration notes' power, scan and view figures (they describe release 1.2).
+Open in release 2.0: the sign-off of the filled database of run 14,the release run, and the integration notes' power, scan and view figures (they
+describe release 1.2).
 
 ## Release 1.2
 
@@ -133,7 +147,9 @@ the same figures, as did runs 8 and 9. The gated design on main has its figures 
 | Utilization at floorplan | 46% | 45.98% | `make measure` |
 | Macro area | at least 2,113,000 um2 | 2,113,338 um2 | sign-off `goals` |
 | Static IR drop | 3% per rail | 0.066% (VDD), 0.053% (VSS) | sign-off `ir` |
-| Antennas, placement, routing, grid, macros | no violation | none | sign-off |
+| Placement, routing, grid, macros | no violation | none | sign-off |
+| Antennas by the router's model | ratios of the technology LEF | none over | sign-off `antenna` (`check_antennas`) |
+| Antennas of the GDS, with the SRAMs' gates and wires, each diffusion counted from the layer that joins it | cumulative metal ratio 200; up to 220 by the drawn layout stands | not measured on release 1.2, whose flow placed no diodes at the SRAMs; on main (run 14), unfilled and filled alike: none over 220, four cell inputs from 200.5 to 202.4 (none at an SRAM) | `make check-antenna-gds` |
 | LVS | clean | clean, 10 of 10 (the SRAMs as black boxes) | sign-off `lvs` |
 | DRC | clean, no waiver | none on the filled GDS: 590 rules of the main deck in the release run, 862 with the extra decks in the recording run; with the kit's density rules on, only the global Activ and TopMetal2 minimums fail, which are the chip's (run F1, `runs/fill_eco.rst`) | sign-off `drc` |
 | Density windows, Metal1 to Metal5 | 25% to 75% in each of the 40 windows of 800 x 800 um | 27.6% (Metal2) to 48.1% (Metal5) | `make check-density` |
@@ -173,6 +189,15 @@ Closed in releases 1.0 to 1.2:
   configurations (30 and 29 passed), every target above, and the own checks on both final databases.
 
 Open, each with its figure in `runs/`:
+
+- Release 1.2's GDS was not measured with `make check-antenna-gds`. Its flow placed no diodes at the SRAMs,
+  and the same flow on the gated RTL (commit ec1adf1) broke the ratio on two SRAM address inputs, so release
+  1.2 may break it too; its build is gone and was not rebuilt.
+- Sign-off cannot judge the antennas of the GDS: its `antenna` check runs `check_antennas`, which does not see
+  the SRAMs' gates and wires, and its DRC runs the kit's antenna deck, which takes a gate as protected on every
+  layer once its net reaches a diffusion on any. `signoff/pending` holds a 'tool:' row for each configuration
+  (sign-off notes that nothing fails under it), and `make check-antenna-gds` stands in; it lists every gate over
+  200, and the GDS of run 14 has four cell inputs from 200.5 to 202.4, which stand.
 
 - The register port can take an access in the first four `clk` cycles (40 ns) of `rst_n`, answered with
   SLVERR, against the requirement that no port accepts a transfer while the logic behind it is in reset (see
@@ -251,8 +276,9 @@ The test command, which CI runs through `.ci/run`:
 It runs `signoff lock`, the model tests, the scheduler's unit bench, the bench with the RTL checkers, the band
 slice's unit bench, the register port's unit bench with skewed reset releases (`make test-lite-reset`), the
 lockstep comparison with release 1.2's RTL, `signoff run signoff/backprojector.toml --only lock,design,bench,coverage,mutants`, the self-tests of the
-pin table and the strap-drop estimate, the flow through placement with its checks, and `signoff run --early` on the
-placed database. A local run on a clean clone of commit b85280f with an empty HOME passed in 34 min 35 s on 8 threads
+pin table and the strap-drop estimate, the flow through placement with its checks, `signoff run --early` on the
+placed database, and the self-tests of `make check-macro-diodes` (on the placed database, which has no diodes)
+and `make check-antenna-gds` (on a planted gate). A local run on a clean clone of commit b85280f with an empty HOME passed in 34 min 35 s on 8 threads
 (2026-12-22 from 06:22, beside nothing else, on a newly set-up machine); the commit after it changes only this line.
 
 `make place`, `make grt`, `make route` and `make views` build the flow's stages in turn; each stage reruns only
@@ -261,7 +287,9 @@ view back (`make check-views-selftest` shows each read-back failing on a planted
 everything to the views, runs the project's own checks on the final database (`make check-scan`, a scan shift
 simulation through every chain; `make check-reset-x`, a four-state Icarus simulation after reset;
 `make measure`, utilization, outline, clock trees and the grant-to-write latency; each with a `-selftest`
-target; `make static-inputs`, the arrivals from the two test pins), the whole sign-off run, and `make strap-drop`
+target; `make static-inputs`, the arrivals from the two test pins; `make check-macro-diodes`, a diode beside
+each SRAM pin and each gate behind an SRAM output; `make check-antenna-gds`, the antenna ratios of the GDS with
+the SRAMs' gates and wires, about 40 minutes at 4 threads), the whole sign-off run, and `make strap-drop`
 on its power. It then runs `make signoff-fill`: the fill ECO on the final database, its views (`make
 fill-views`), its own targets (`check-fill-time`, `check-density` and their self-tests, `fill-timing`), the own
 checks on the filled database and the sign-off run of `signoff/backprojector_fill.toml`. Add
