@@ -134,3 +134,27 @@ view; the views read back in both modes at three corners; ``make check-macro-dio
 The ECO's plan predicted -0.019 and -0.043 ns for ``lite_clk``, and the final database gave +0.055 and +0.001
 ns. Idle power (``make idle-power``): 36.93 mW. ``make static-inputs``: ``scan_en`` reaches a clock gate's test
 enable at most 10.23 ns after its pin at slow, ``test_mode`` a reset pin at most 6.92 ns.
+
+Fill
+----
+
+``make fill-gds THREADS=4`` ran the metal fill ECO on run 14's final database (238 s, 3.31 GB), and
+``make fill-views THREADS=3`` wrote its views and read them back (the abstract obstructs every metal shape).
+Its own targets passed (``make check-fill-time``, ``check-density`` with every window of Metal1 to Metal5
+between 28.17% and 47.93%, their self-tests, ``check-fill-cover-selftest``), as did the own checks on the filled
+database (scan shift, reset, ``make measure``, ``make check-macro-diodes``) and ``make check-antenna-gds`` on
+its GDS (above). ``make fill-timing``, the flow's own timing with the fill grounded: setup +0.231 ns func slow,
++2.344 ns shift slow; hold +0.058 ns slow, +0.027 ns fast.
+
+``signoff run signoff/backprojector_fill.toml -j 6 --record`` on the filled database started at 22:32 and had not ended
+at this commit.
+
+``runs/run14_final.png`` is the routed block (``flow/finish.tcl``, reduced to 64 colours).
+
+Open
+----
+
+- Release 1.2's GDS was not measured with ``make check-antenna-gds``.
+- Four cell inputs stand over 200 by the drawn layout (200.5 to 202.4), under the 220 that may stand.
+- Sign-off cannot see these antennas; a 'tool:' row stands in ``signoff/pending`` for each configuration.
+- The release run and the integration notes' power, scan and view figures of release 2.0 were not made.

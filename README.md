@@ -278,8 +278,9 @@ slice's unit bench, the register port's unit bench with skewed reset releases (`
 lockstep comparison with release 1.2's RTL, `signoff run signoff/backprojector.toml --only lock,design,bench,coverage,mutants`, the self-tests of the
 pin table and the strap-drop estimate, the flow through placement with its checks, `signoff run --early` on the
 placed database, and the self-tests of `make check-macro-diodes` (on the placed database, which has no diodes)
-and `make check-antenna-gds` (on a planted gate). A local run on a clean clone of commit b85280f with an empty HOME passed in 34 min 35 s on 8 threads
-(2026-12-22 from 06:22, beside nothing else, on a newly set-up machine); the commit after it changes only this line.
+and `make check-antenna-gds` (on a planted gate). A local run on a clean clone of commit c0ed2e1 with an empty
+HOME passed in 40 min 5 s on 8 threads (2026-12-22 from 22:38, beside the sign-off of run 14's filled
+database); the commits after it change only documents and records.
 
 `make place`, `make grt`, `make route` and `make views` build the flow's stages in turn; each stage reruns only
 when the content of its inputs changes. `make views` also writes the chip's constraint files and reads every
