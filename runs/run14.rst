@@ -146,8 +146,11 @@ database (scan shift, reset, ``make measure``, ``make check-macro-diodes``) and 
 its GDS (above). ``make fill-timing``, the flow's own timing with the fill grounded: setup +0.231 ns func slow,
 +2.344 ns shift slow; hold +0.058 ns slow, +0.027 ns fast.
 
-``signoff run signoff/backprojector_fill.toml -j 6 --record`` on the filled database started at 22:32 and had not ended
-at this commit.
+``signoff run signoff/backprojector_fill.toml -j 6 --record`` on the filled database, from 22:32, was stopped at
+00:37 to land, with its DRC unfinished: 28 checks had passed and none had failed (frozen 22 of 22, antenna,
+slack 39 of 39, routing 6 of 6, power, ir, lvs 10 of 10, mutants among them). Of its DRC, the main deck and five
+of the six extra decks had ended (``extra0``: 0 markers in 5,582 s), and ``extra4`` was still running. The DRC, ``goals`` and ``record`` did not run to their end, so the
+filled database of run 14 is not signed off, and its rows in ``runs/signoff.csv`` are still run 10's.
 
 ``runs/run14_final.png`` is the routed block (``flow/finish.tcl``, reduced to 64 colours).
 

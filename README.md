@@ -18,7 +18,8 @@ area, with the outline, pins, floorplan and function of release 1.2. It is not r
 outline, and `signoff run signoff/backprojector.toml` passed on it. Run 14 (`runs/run14.rst`, the same day)
 laid the same RTL out again with an antenna diode beside every SRAM pin and every gate behind an SRAM output,
 and `signoff run signoff/backprojector.toml` passed on it; the fill ECO ran on its database and its filled GDS was
-measured for antennas, and the sign-off of `signoff/backprojector_fill.toml` on it had not ended at this commit.
+measured for antennas; the sign-off of `signoff/backprojector_fill.toml` on it was stopped in its DRC, with 28
+checks passed and none failed, so it is not signed off.
 The release run and the integration notes' figures have not been run or updated for it, and no release
 2.0 commit exists yet.
 
@@ -63,11 +64,11 @@ The release run and the integration notes' figures have not been run or updated 
 | Grant-to-write latency | at most 7 cycles | 6 | 6 | 6 | `make measure` |
 | Scan shift, scan capture | every chain flushes; a stuck enable fails capture | flushes; not checked | flushes; 142 bits differ with one enable stuck | flushes; 142 bits differ with one enable stuck | `make check-scan`, `make check-scan-capture-selftest` |
 | Sign-off of `signoff/backprojector.toml` | SIGNOFF PASS | PASS | SIGNOFF PASS, 29 passed, DRC with the extra decks clean | SIGNOFF PASS, 29 passed, DRC with the extra decks clean | `signoff run` |
-| Fill ECO, its sign-off, release run | SIGNOFF PASS, nothing open | PASS | not run | fill ECO run and its GDS measured for antennas; sign-off running | `make signoff-fill`, `signoff run --release` |
+| Fill ECO, its sign-off, release run | SIGNOFF PASS, nothing open | PASS | not run | fill ECO run, its targets met and its GDS measured for antennas; sign-off stopped in its DRC, 28 passed, none failed | `make signoff-fill`, `signoff run --release` |
 | Diodes at the SRAM inputs and at the gates behind SRAM outputs | one beside each pin | none | none | 2,784 of 2,784 pins | `make check-macro-diodes` |
 | Antennas of the GDS, SRAMs' gates and wires counted, each diffusion from the layer that joins it | at most 200; up to 220 stands | not measured | not measured (a layout of commit ec1adf1: 257 and 244 at two SRAM address inputs) | none over 220; four cell inputs at 200.5 to 202.4, none at an SRAM; the same on the filled GDS | `make check-antenna-gds` |
 
-Open in release 2.0: the sign-off of the filled database of run 14,the release run, and the integration notes' power, scan and view figures (they
+Open in release 2.0: the whole sign-off of the filled database of run 14,the release run, and the integration notes' power, scan and view figures (they
 describe release 1.2).
 
 ## Release 1.2
